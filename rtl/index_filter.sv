@@ -1,0 +1,65 @@
+// Overflow filter counting live commands that lost their index entry, per 64-sector LBA block.
+module index_filter (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       evict_valid,
+  input  logic [5:0] evict_first_block,
+  input  logic [5:0] evict_last_block,
+  input  logic       release_valid,
+  input  logic [5:0] release_first_block,
+  input  logic [5:0] release_last_block,
+
+  input  logic [5:0] query_first_block,
+  input  logic [5:0] query_last_block,
+  output logic       query_hit,
+  output logic       nonzero
+);
+
+  // Eight bits, because up to 128 live commands can be counted in one block.
+  logic [63:0][7:0] count;
+  logic [63:0]      count_nonzero;
+  logic [63:0]      increment;
+  logic [63:0]      decrement;
+
+  // BLOCK DECODE
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      increment[b] = evict_valid && (evict_first_block == b[5:0] || evict_last_block == b[5:0]);
+      decrement[b] = release_valid && (release_first_block == b[5:0] || release_last_block == b[5:0]);
+      count_nonzero[b] = |count[b];
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      for (int b = 0; b < 64; b++) begin
+        if (increment[b] && !decrement[b]) begin
+          count[b] <= count[b] + 8'd1;
+        end else if (decrement[b] && !increment[b]) begin
+          count[b] <= count[b] - 8'd1;
+        end
+      end
+    end
+  end
+
+  // COUNTER CHECK
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 64; b++) begin
+      if (rst_n && increment[b] && !decrement[b]) begin
+        assert (count[b] != 8'hFF);
+      end
+      if (rst_n && decrement[b] && !increment[b]) begin
+        assert (count[b] != 8'h00);
+      end
+    end
+  end
+
+  // QUERY LOOKUP
+  assign query_hit = count_nonzero[query_first_block] || count_nonzero[query_last_block];
+  assign nonzero = |count_nonzero;
+
+endmodule
