@@ -1,0 +1,83 @@
+// Commit log SRAM with its port arbiter: appends, then drain and register reads.
+module top_log_port (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        write_valid,
+  input  logic [7:0]  write_addr,
+  input  logic [63:0] write_data,
+
+  input  logic        drain_req,
+  input  logic [7:0]  drain_addr,
+  output logic        drain_gnt,
+  output logic        drain_valid,
+
+  input  logic        register_req,
+  input  logic [7:0]  register_addr,
+  output logic        register_gnt,
+  output logic        register_valid,
+
+  output logic [63:0] read_data
+);
+
+  // ARBITER
+  assign drain_gnt    = drain_req & ~write_valid;
+  assign register_gnt = register_req & ~write_valid & ~drain_req;
+
+  // SRAM INPUT REGISTERS
+  logic        sram_ce;
+  logic        sram_we;
+  logic [7:0]  sram_addr;
+  logic [44:0] sram_wdata;       // bits 63:45 of every record are zero
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_ce <= 1'b0;
+      sram_we <= 1'b0;
+    end else begin
+      sram_ce <= write_valid | drain_gnt | register_gnt;
+      sram_we <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      sram_addr <= write_addr;
+    end else if (drain_req) begin
+      sram_addr <= drain_addr;
+    end else begin
+      sram_addr <= register_addr;
+    end
+    sram_wdata <= write_data[44:0];
+  end
+
+  sram_256x64 u_sram (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata ({19'd0, sram_wdata}),
+    .rdata (read_data)
+  );
+
+  // READ RETURN
+  // Data of a grant in cycle t is on read_data in cycle t+3.
+  logic [1:0] owner [3];    // {register, drain}
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        owner[i] <= 2'd0;
+      end
+    end else begin
+      owner[0] <= {register_gnt, drain_gnt};
+      for (int i = 1; i < 3; i++) begin
+        owner[i] <= owner[i-1];
+      end
+    end
+  end
+
+  assign drain_valid    = owner[2][0];
+  assign register_valid = owner[2][1];
+
+endmodule
