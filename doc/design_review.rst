@@ -58,8 +58,12 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
        late commit was said to turn a serve into a stall.
      - serious
      - The reduce stages carry the winner's fields and sequence. A winner
-       touched after the compare gives stall.
-     - ``model/index_pipeline.m``, ``test=index``
+       touched by an update taken at edges 1 to 3 after the query gives
+       stall. An update at the answer edge does not count, because the
+       serve holds its slots from the ``rs_valid`` cycle, before a slot
+       sent at that edge can be freed.
+     - ``model/index_pipeline.m``, ``test=index`` (updates at every
+       edge from 0 to 4 after a query)
    * - DR-6
      - A command with count 2 and ``in_tlast`` on beat 16, framed by
        count, shifted every later command by one sector with CRCs still
@@ -67,7 +71,9 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
      - serious
      - The beat after ``in_tlast`` is a first beat. A command whose
        ``in_tlast`` or count is wrong is discarded whole, with a sticky
-       error and ``reg_irq``.
+       error and ``reg_irq``. A burst of framing errors in the first one
+       or two beats can fill the commit queue and lower ``in_tready`` for
+       a few cycles.
      - ``test=framing``
    * - DR-7
      - A core reset just after the core raised its acknowledge let
@@ -75,7 +81,9 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
        repeated the write after it.
      - serious
      - The front end takes a synchronized core reset and holds
-       ``reg_ack`` low. An access cut by a core reset completes once.
+       ``reg_ack`` low within 2 ``clk`` and 3 ``clk_reg`` cycles of the
+       reset. An acknowledge inside that window is for an access done
+       before the reset. An access cut by a core reset completes once.
      - ``test=reset_core``, ``test=reset_both``, four-state reset check
    * - DR-8
      - A bank read stream held one cycle resumes two cycles later. With
@@ -83,7 +91,9 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
        8 cycles and an 8-beat FIFO ran dry.
      - serious
      - The drain stream reads against credit, and the FIFO covers the
-       round trip plus one beat.
+       round trip of 8 cycles plus one beat, 9 entries. The unit bench
+       takes every ready cycle at 90% random ``dr_ready`` (89.94%), where
+       8 entries gave 87.77%.
      - ``test=random +seed=1``, ``test=random +seed=2
        +ready=one_in_eight``
    * - DR-9
@@ -112,7 +122,8 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
    * - DR-12
      - A flop behind a gate held off during reset kept its power-up value.
      - minor
-     - Reset forces every clock gate on.
+     - Reset forces every clock gate on. The query unit has no clock
+       gates.
      - four-state reset check
    * - DR-13
      - Served sectors were never checked against their CRC.
@@ -130,14 +141,15 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
        cells, and a reset on every flop adds a gate to each.
      - minor
      - Only control flops have a reset. The planned sizes are corrected
-       from the first synthesis.
-     - cell count of the first synthesis in runs/
+       from the first synthesis: the top's own logic is about 30,000 cells
+       at 12 entries, above its plan even at the smallest setting.
+     - cell counts of the first synthesis (specification, section Sizes)
    * - DR-16
      - The locked cell counts are twice the planned sizes.
      - minor
      - None. The locked figure is a ceiling, because synthesis settings
        alone move a count by half.
-     - cell count of the first synthesis in runs/
+     - cell counts of the first synthesis (specification, section Sizes)
    * - R2-1
      - A command at LBA 60 with 8 sectors (blocks 0 and 1) has sent four
        sectors, so its entry covers block 1 only, when it is evicted. The

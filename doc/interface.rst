@@ -37,14 +37,27 @@ Port           Dir  Width   Clock      Meaning
 ``clk_reg``    in   1                  register port clock, 10 ns, asynchronous to ``clk``
 ``rst_reg_n``  in   1       async      register front end reset, active low
 ``scan_en``    in   1       static     0 in mode ``func``, 1 in mode ``shift``
-``scan_in``    in   [47:0]  chain      bits [8i+7:8i] go to bank i, bits [47:32] to the top's chains
-``scan_out``   out  [47:0]  chain      same split as ``scan_in``
+``scan_in``    in   [63:0]  chain      chain inputs, split as in the table below
+``scan_out``   out  [63:0]  chain      chain outputs, same split as ``scan_in``
 =============  ===  ======  =========  ==================================================
 
 A scan chain stays in one clock domain, so each ``scan_in`` and
-``scan_out`` bit belongs to the clock of its chain. The specification
-lists the chains (section Scan and modes). In the RTL the top's own ``scan_out``
-bits are tied to 0 and the chains are stitched by synthesis.
+``scan_out`` bit belongs to the clock of its chain.
+
+=========  =========  ==========================================
+Bits       Clock      Chains
+=========  =========  ==========================================
+[7:0]      ``clk``    ``u_bank0``, passed straight to its pins
+[15:8]     ``clk``    ``u_bank1``
+[23:16]    ``clk``    ``u_bank2``
+[31:24]    ``clk``    ``u_bank3``
+[62:32]    ``clk``    the top's own 31 chains
+[63]       clk_reg    the top's register front end
+=========  =========  ==========================================
+
+In the RTL, ``scan_out[63:32]`` is tied to 0 and the top's chains are
+stitched in synthesis. The specification gives the chain lengths
+(section Scan and modes).
 
 Ingress
 ~~~~~~~
@@ -162,7 +175,14 @@ holds sector bytes 32b to 32b+31.
   ``CONTROL.ingress_enable`` is 0. Otherwise it is high while at least 4
   ring slots are free, and it can be low when fewer are free. A full-rate
   stream with the drain running at full rate therefore sees no low cycle.
-  ``in_tready`` can fall in any beat of a command.
+  ``in_tready`` can fall in any beat of a command. The one exception is a
+  burst of short commands with framing errors (section Errors).
+* A beat that transfers at edge a is taken from the skid at edge a+1 and
+  reaches the bank write bus and the index after that edge. A beat waits
+  in the skid only while the ingress is stopped, and then ``in_tready``
+  falls. In general a beat that transfers at edge a has left the skid by
+  the first edge n > a at which ``in_tready`` is sampled high at both n
+  and n+1.
 * There is no bubble between commands: a first beat can transfer at the
   edge after the previous command's ``in_tlast`` beat.
 
@@ -193,6 +213,19 @@ draining, its index entry is cleared and it never appears on ``dr_*`` or
 ``rs_*``. Both kinds of error add 1 to ``CNT_DISCARD`` and set their sticky
 bit in ``ERROR``, which raises ``reg_irq`` if enabled. The commands that
 follow are framed and stored normally.
+
+Every command with a count in range, good or discarded, takes one of
+four entries in the commit queue from its last beat until its commit
+record is written, about 6 to 9 cycles later. A command that ends with a
+framing error in its first one or two beats takes an entry without the
+16 beats that a sector needs. About three such commands within about 7
+cycles fill the queue, and ``in_tready`` then falls for a few cycles. A
+single framing error followed by good commands never lowers it. This
+departs from the architecture plan (section Top units and pipeline),
+which lets the ingress lower ``in_tready`` only for a full ring, a reset or
+``CONTROL.ingress_enable``. The testbench accepts ``in_tready`` low in the
+16 cycles after a beat that closes such a command, when another one
+closed in the 16 cycles before it.
 
 
 Drain
@@ -248,7 +281,8 @@ The query is compared with the index of open commands. An entry matches
 when its current range (which shrinks from the front as sectors are sent)
 overlaps the query's range. The newest matching command decides, where
 newest means the greatest ring distance of its first slot from the send
-pointer.
+pointer. Entries are taken in ring order, so this is also the latest
+allocation.
 
 ===========================================  ===========  ================================================
 Condition                                    ``rs_code``  ``rs_lba``, ``rs_count``
@@ -282,7 +316,8 @@ At most 24 sectors are queued or active for serve. A served sector counts
 from the cycle in which its answer is on the port (``rs_valid`` high) up to
 the cycle before the one in which its ``rs_data_last`` is on the port. For
 an answer on the port in cycle t, the room is 24 minus the sectors that
-count in cycle t-1. This can be computed exactly from the ports::
+count in cycle t-1. ``STATUS[23:16]`` shows the same count. The room can
+be computed exactly from the ports::
 
   room(t) = 24 - (sectors of serve answers on the port before cycle t)
   + (rs_data_last beats on the port before cycle t)
@@ -295,6 +330,9 @@ Serve data
   idle cycles between beats.
 * The first beat of a serve is on the port at the earliest in the cycle
   after its answer.
+* ``rs_id``, ``rs_code``, ``rs_lba`` and ``rs_count`` keep the last answer
+  while ``rs_valid`` is low. ``rs_data`` and ``rs_data_id`` are not held
+  between beats.
 * ``rs_data_id`` is the ``rq_id`` of the serve. ``rs_data_last`` marks beat
   15 and carries ``rs_data_error``.
 * While ``dr_ready`` is held high, every served sector ends
@@ -321,15 +359,23 @@ either answer.
 Event at the ports                         Not seen by queries  Seen by queries sampled at
                                            sampled at
 =========================================  ===================  ==============================
-first beat of a command transfers at a     edge a or earlier    edge a+5 or later
+first beat of a command transfers at a     edge a+1 or earlier  edge a+2 or later
 last beat of a command transfers at z      (uncommitted)        committed from edge z+24 on
 framing error seen on the beat at x        (entry valid)        entry cleared from edge x+24 on
 a sector is sent at edge d                 edge d-1 or earlier  edge d or later (exact)
 =========================================  ===================  ==============================
 
+The first three rows assume that the beat leaves the skid at the edge
+after it transfers (section Ingress). A beat that waits in the skid for k
+edges moves the bounds of its row k edges later. A command commits about
+6 to 9 edges after its last beat, and z+24 leaves margin for a command
+that waits for the one before it.
+
 The sent sector is exact because the index is updated at the edge at which
-beat 15 transfers on ``dr_*``. Queries sampled at edges d-4 to d-1 whose
-winner is that command get stall, following the stage table below.
+beat 15 transfers on ``dr_*``. Queries sampled at edges d-3 to d-1 whose
+winner is that command get stall, following the stage table below. A query
+sampled at edge d-4 can still be served the sector sent at edge d. Its
+slot is held from the answer cycle, so the data is read correctly.
 
 
 Register port
@@ -354,8 +400,9 @@ a few edges until the core's own acknowledge has fallen.
 * While both resets are inactive, ``reg_ack`` rises within 10 ``clk_reg``
   edges of ``reg_req`` being sampled high, ``MEM_READ`` included, and falls
   within 2 edges of ``reg_req`` being sampled low.
-* A write takes effect in the core before ``reg_ack`` rises. A read
-  returns the register as it is in the core cycle of the access.
+* A write takes effect in the core before ``reg_ack`` rises, and
+  ``reg_rdata`` is 0 while its ``reg_ack`` is high. A read returns the
+  register as it is in the core cycle of the access.
 * ``reg_irq`` is high when ``ERROR & IRQ_ENABLE`` is nonzero in the core.
   It follows that value within 4 ``clk_reg`` edges.
 
@@ -487,16 +534,24 @@ sampled low and R the first at which it is sampled high again:
   (miss).
 * ``in_tready`` rises at the earliest in the cycle after edge R+2, so the
   first beat can transfer at edge R+3 and is stored normally.
-* ``reg_ack`` is low from the fourth ``clk_reg`` edge after ``rst_n``
-  falls until the front end has seen the core leave reset. It can rise in
-  the first three of those edges only for an access that the core had
-  already completed before the reset.
+* ``reg_ack`` is low within 2 ``clk`` cycles and 3 ``clk_reg`` cycles
+  after ``rst_n`` falls, and stays low until the front end has seen the
+  core leave reset. The testbench allows 5 ``clk_reg`` edges for this. An
+  access acknowledged inside that window was performed in the core before
+  the reset, and the reset clears its effect.
 
 Register reset timing, with G the first ``clk_reg`` edge at which
 ``rst_reg_n`` is sampled low and H the first at which it is sampled high:
 ``reg_ack`` and ``reg_irq`` are low from the cycle after edge G+2 until the
-next access or interrupt. A ``reg_req`` that is high at edge H+2 or later
-is taken as a new access. The core and its traffic are not affected.
+next access or interrupt. Counted from the fall of ``rst_reg_n``,
+``reg_ack`` is low by the third ``clk_reg`` edge after it, or by the
+fourth when the fall comes close to an edge. The core and its traffic are
+not affected.
+
+The host lowers ``reg_req`` while ``rst_reg_n`` is low. A ``reg_req`` that
+is still high at edge H+2 or later is taken as a new access. After either
+reset the front end takes a new request only once the core's own
+acknowledge has fallen, which can add a few edges to the first access.
 
 Access cut by a reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -507,11 +562,13 @@ the point where the core completes the access. For ``rst_n`` alone:
 ==================================  ==============================================================
 Phase when ``rst_n`` falls          Outcome
 ==================================  ==============================================================
-1, not yet done in the core         performed once after the core leaves reset, then acknowledged
-1, done, ``reg_ack`` not yet high   acknowledged with the data from before the reset, if
-                                    ``reg_ack`` rises in the first three ``clk_reg`` edges of the
-                                    reset; otherwise performed once more after the reset and then
-                                    acknowledged
+1, not yet done in the core         the front end holds the request through the reset, and the
+                                    core performs it once after it leaves reset
+1, done, ``reg_ack`` not yet high   acknowledged with the data from before the reset, if the
+                                    front end saw the core's acknowledge before it saw the reset
+                                    (``reg_ack`` then rises inside the window of the previous
+                                    section); otherwise performed once more after the reset and
+                                    then acknowledged
 2, ``reg_ack`` high                 complete; ``reg_ack`` falls early, the host lowers ``reg_req``
                                     and the access is not repeated
 3, ``reg_req`` low, ``reg_ack``     complete; ``reg_ack`` falls
@@ -530,18 +587,20 @@ For ``rst_reg_n`` alone, and for both resets together:
 ==================================  ==============================================================
 Phase when ``rst_reg_n`` falls      Outcome
 ==================================  ==============================================================
-1                                   dropped and not acknowledged; under ``rst_reg_n`` alone a
-                                    write may or may not have been done, with both resets it has
-                                    no effect after them
-2                                   complete; ``reg_ack`` falls with the reset
-3                                   complete; ``reg_ack`` falls with the reset
+1                                   dropped and not acknowledged; under ``rst_reg_n`` alone the
+                                    core finishes an access it has started, so a write may or may
+                                    not have been done; with both resets it has no effect after
+                                    them
+2                                   complete; ``reg_ack`` falls once the reset reaches the front
+                                    end
+3                                   complete; ``reg_ack`` falls once the reset reaches the front
+                                    end
 4                                   no access
 ==================================  ==============================================================
 
-The host repeats a dropped access. A ``reg_req`` still high after the
-reset is taken as a new access, so a write cut in phase 1 can take effect
-twice. That is harmless for every register except ``ERROR_INJECT``, which
-can then corrupt two sectors.
+The host repeats a dropped access. A write cut in phase 1 and repeated can
+take effect twice. That is harmless for every register except
+``ERROR_INJECT``, which can then corrupt two sectors.
 
 
 Where requests meet
@@ -557,13 +616,13 @@ moves as follows.
 Edge   Stage        Works in the cycle  Work
                     before this edge
 =====  ===========  ==================  =======================================================
-0      query        (port)              ``rq_*`` sampled, count range checked
-1      compare      after edge 0        overlap, ring position and valid bit of every entry;
+0      query        (port)              ``rq_*`` sampled
+1      compare      after edge 0        overlap and valid bit of every entry, count range;
                                         overflow counters of the query's blocks read
 2      select       after edge 1        newest match and its fields
-3      overlap      after edge 2        overlap range and first served slot
-4      answer       after edge 3        change check, serve room, clip; ``rs_*`` loaded,
-                                        serve queued
+3      overlap      after edge 2        overlap range, first served slot, change check
+4      answer       after edge 3        serve room, clip; ``rs_*`` loaded, serve queued
+                                        and held
 =====  ===========  ==================  =======================================================
 
 Index updates come from allocation (first beat of a command), commit,
@@ -584,9 +643,8 @@ at edge
 1 (compare)           a touch of the winner gives stall; other updates do not change the answer
 2 (select)            a touch of the winner gives stall; other updates do not change the answer
 3 (overlap)           a touch of the winner gives stall; other updates do not change the answer
-4 (answer)            a touch of the winner gives stall; other updates do not change the answer
-5 or later            no effect on the answer; a served sector is read correctly because its slot is held
-                      from the cycle after edge 4 until its last beat is read
+4 or later            no effect on the answer; a served sector is read correctly because its slot is held
+                      from the cycle after edge 4 (the ``rs_valid`` cycle) until its last beat is read
 ====================  =======================================================================================
 
 * An update that comes after the compare never turns a stall into a
@@ -598,8 +656,12 @@ at edge
   belongs to a command that lost its entry and leaves the entry alone. A
   done of such a command decrements the overflow counters of its original
   range.
+* At one edge the allocation is applied first, then the commit, shrink and
+  done, each matched against the new occupant by sequence number.
 * An allocation and a done of the entry's own command at the same edge
   leave the new command in the entry and the overflow counters unchanged.
+* An allocation and the discard of that same new command at one edge
+  leave the entry cleared.
 
 Other meeting points
 ~~~~~~~~~~~~~~~~~~~~
@@ -616,7 +678,7 @@ write and read of one bank slot                never meet: a slot is read only a
 core cycle
 ``ERROR`` write (RW1C) and a new error of      the bit stays set
 the same bit in one core cycle
-``ERROR_INJECT`` write and its self-clear in   the bit stays set and applies to the next record
+``ERROR_INJECT`` write and its self-clear in   the written value wins: a 1 stays set and applies to the next record
 one core cycle
 ``MEM_READ`` and the header writer, drain or   order free; the data is the word as the SRAM holds it in the cycle of
 serve on one SRAM                              the read
@@ -629,7 +691,9 @@ Pins of ``journal_bank``
 
 Every output comes from a flop and every input is registered on entry in
 the bank. The banks share ``clk`` and the core reset, so the way parity is
-the same in all four.
+the same in all four. The three input valid flops (``wr_valid``,
+``rd_valid``, ``rd_credit``) are cleared by the ``rst_n`` pin itself. The
+rest of the bank takes a copy of ``rst_n`` delayed by one cycle.
 
 ====================  ===  =======  ===========================================================
 Pin                   Dir  Width    Meaning
@@ -649,7 +713,7 @@ Pin                   Dir  Width    Meaning
 ``rd_valid``          in   1        sector read request, at most one a cycle
 ``rd_stream``         in   1        0 drain, 1 serve
 ``rd_slot``           in   [4:0]    bank-local slot to read
-``rd_ready``          out  [1:0]    per stream, can take one more request
+``rd_ready``          out  [1:0]    per stream, a request in this cycle is taken
 ``rd_credit``         in   1        each high cycle adds one beat of drain credit
 ``rt_valid``          out  1        return beat valid, at most one a cycle
 ``rt_stream``         out  1        stream of the beat
@@ -664,21 +728,35 @@ form way 0 (low and high 128 bits), SRAMs 2 and 3 way 1.
 
 * Write beats of a slot come in order 0 to 15 and are always taken. A new
   beat 0 of a slot restarts it, so a partial sector of a discarded command
-  is abandoned. ``cr_valid`` pulses after beat 15 is in the SRAM.
+  is abandoned. A beat 0 that arrives while a beat of an unfinished sector
+  waits in the write skid drops that waiting beat. ``cr_valid`` pulses
+  after beat 15 is in the SRAM.
 * A cycle-parity flop, cleared by ``rst_n`` and toggled every cycle,
   selects the write way (parity) and the read way (the other). A write
   waits at most one cycle for its way.
 * The top sends ``rd_valid`` for a stream only while ``rd_ready`` of that
-  stream is high. Each stream holds one active and one pending sector. A
-  slot is read only from the second cycle after its ``cr_valid`` was seen
-  by the top.
+  stream is high. Because ``rd_ready`` comes from a flop and requests are
+  registered on entry, a stream holds one active and up to two waiting
+  requests, and ``rd_ready`` is high while at most one is waiting. A slot
+  is read only from the second cycle after its ``cr_valid`` was seen by
+  the top.
 * The drain stream reads a beat only against credit. It takes the read
   slot in every cycle in which it has a pending beat, credit and the right
   parity. The serve stream takes the remaining cycles. A stream held for
   one cycle resumes two cycles later, because beat b must use way b[0].
 * Return beats come in order within a stream, tagged with their stream.
   ``rt_last`` comes with beat 15 and carries ``rt_crc``.
-* The latencies from write beat to ``cr_valid``, from request or credit to
-  the first ``rt_valid``, and the credit round trip are fixed; they are
-  listed in the drain FIFO table of the specification (section Bank
-  partition).
+* The latencies are fixed:
+
+  ==============================================  ===============================
+  From                                            To
+  ==============================================  ===============================
+  write beat on the ``wr_*`` pins in cycle t      ``cr_valid`` in cycle t+3, or
+                                                  t+4 if the beat waited for its
+                                                  way
+  ``rd_credit`` high in cycle t                   that beat on ``rt_*`` in cycle
+                                                  t+5, or t+6 when it is in the
+                                                  other way
+  ``rd_valid`` in cycle t                         first beat on ``rt_*`` in cycle
+                                                  t+6 at the earliest
+  ==============================================  ===============================

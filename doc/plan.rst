@@ -81,11 +81,11 @@ outcome of every update in every stage. The hardware per stage is:
 
 #. Query register (edge 0). ``rq_*`` are registered.
 #. Compare (edge 1). The registered query is compared in one cycle with
-   every valid entry for range overlap, and each entry is qualified by its
-   first slot lying between the send pointer and the head, across the wrap.
-   The compare also reads the overflow counters of the query's two blocks
-   and registers the hit vector, the filter result and a mask of the
-   entries allocated after the one the allocation pointer names.
+   every valid entry for range overlap. The compare also reads the
+   overflow counters of the query's two blocks and registers the hit
+   vector, the filter result, a mask of the entries allocated after the
+   one the allocation pointer names, and a vector of the entries updated
+   at this edge.
 #. Select (edge 2). Entries are allocated in ring order, so the newest
    match is the highest hit below the allocation pointer, or failing that
    the highest hit at or above it. No ring distances are compared. The
@@ -93,17 +93,26 @@ outcome of every update in every stage. The hardware per stage is:
    live entry and registered.
 #. Overlap (edge 3). The overlap of the query and the winner and the first
    slot to serve are formed. Both ranges are at most 64 sectors, so once
-   they overlap the low 8 bits of the LBAs order them.
-#. Answer (edge 4). The answer turns to stall if the winner was touched by
-   an update taken at edges 1 to 4. Touches of edges 1 to 3 are carried as
-   registered vectors, one bit per entry. The touch of the answer cycle
-   itself also counts, because a slot sent at edge 4 could otherwise be
-   freed before the new hold covers it. The stage then reads the serve
-   room, clips the overlap and loads ``rs_*`` and the serve queue.
+   they overlap the low 8 bits of the LBAs order them. The stage also
+   registers whether the winner was touched by an update taken at edges 1
+   to 3, from the vectors carried since the compare.
+#. Answer (edge 4). A touched winner gives stall. The stage reads the
+   serve room, clips the overlap and loads ``rs_*`` and the serve queue.
+   An update taken at edge 4 itself does not count. The new serve holds
+   its slots from the ``rs_valid`` cycle on, and a slot sent at edge 4 is
+   freed at edge 5 at the earliest, so the hold already covers it. Such a
+   serve can name a sector sent at the answer edge, which the
+   architecture plan's rule (stall on any change after the compare) would
+   have turned into stall.
 
-The compare is the critical stage: two 48-bit magnitude comparisons per
-entry and the ring-position check, in one cycle. If synthesis misses this, entries move to 12 before the
-pipeline changes.
+The compare is the critical stage. It avoids 48-bit magnitude
+comparisons: each entry compares its upper LBA bits for equality with
+those of the query minus 63 and the query plus 63, then tests a 9-bit
+distance. No ring-position check is built. The valid bit alone keeps a
+stale entry from matching (DR-2), and the newest match is found by
+allocation order, which gives the same winner as the greatest ring
+distance. The send pointer and the discard flag of the done pulse are
+therefore unused by the index.
 
 
 Ring and index rules
@@ -121,21 +130,30 @@ Ring
   shrunk or freed at that edge), and freed at the earliest in the cycle
   after. The ring frees one slot a cycle, in ring order, and never frees
   the slot of ``srv_hold_slot`` or anything after it.
-* The slots of a discarded command are passed by the send pointer without
-  draining, one a cycle.
+* The slots of a discarded command are passed by the send pointer
+  without draining, all of them in one step. The tail then frees them one
+  a cycle like any other slots.
 * The commit record of a discarded command waits until every complete
   sector that the command handed to a bank has reported its CRC. A late
   report would otherwise be taken for the slot's next owner (ring model
   finding).
 * ``in_tready`` stays high while 4 or more slots are free. At most one
   first beat can arrive in the two cycles that the flop and skid add, so
-  every accepted first beat finds a slot.
+  every accepted first beat finds a slot. The ready flop is loaded from
+  the skid fill, counting the offered beat as taken whenever ``in_tready``
+  is high, so that ``in_tvalid`` stays out of its input logic.
+* The ingress also stops while the four-entry commit queue is nearly full
+  or while a sector record waits for the header SRAM. In ordinary traffic
+  neither happens, but three or so framing-error commands of one or two
+  beats within about 7 cycles fill the commit queue and lower
+  ``in_tready`` for a few cycles. This is a departure from the
+  architecture plan, which allows no such case.
 
 Ring occupancy at full rate. The worst case is a stream of 64-sector
 commands. The slot of a command's first sector is held while the whole
 command arrives (64 x 16 = 1,024 cycles), while the last sector lands and
-commits (L_c, at most 24 cycles), while the drain starts the sector (L_d,
-from the drain FIFO table) and while the sector itself leaves (16
+commits (L_c, 6 to 9 cycles), while the drain starts the sector (L_d,
+from the latency table) and while the sector itself leaves (16
 cycles), plus one cycle to free. With L_c + L_d about 20 cycles that is
 about 1,061 cycles, or 66 slots at one slot every 16 cycles. Shorter
 commands hold fewer. The ring then has 62 free slots, and the ingress may
@@ -146,7 +164,7 @@ the ingress has to wait.
 Index
 ~~~~~
 
-* ``INDEX_ENTRIES`` entries (12 to 20, 16 planned). An entry holds the
+* ``INDEX_ENTRIES`` entries, set to 12 (section Sizes). An entry holds the
   command's current start LBA, current count and first slot (which advance
   as sectors are sent), its sequence number, a valid bit and a committed
   bit, and its original range (R2-1). For the original range it is enough
@@ -166,7 +184,13 @@ Index
   allocations while it is still live, and at most 128 commands are live.
 * A stale entry can never match after the pointers wrap, because the valid
   bit clears when the last sector is sent or the command is discarded
-  (DR-2). The ring-position check is kept as a second guard.
+  (DR-2).
+* Updates taken at one edge are applied in a fixed order. The allocation
+  comes first and evicts a valid occupant. The commit, shrink and done
+  then match their sequence number against the new occupant, and a
+  mismatch is ignored, except that a done that matches no entry releases
+  the overflow counters of its own original blocks. An allocation and the
+  discard of that new command at one edge leave the entry cleared.
 
 Serve queue and hold
 ~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +202,10 @@ Serve queue and hold
 * ``srv_hold_slot`` is the oldest slot that any queued or active serve has
   still to read. A slot's hold ends with its last returned beat, not with
   its request (ring model finding). A serve answered at edge 4 holds from
-  the cycle after edge 4.
+  the cycle after edge 4, the cycle in which ``rs_valid`` is high.
+* The hold covers the queued sectors, the sector whose stored CRC is being
+  read from the header SRAM, and the active sector until its last bank
+  beat. It can last up to two cycles longer than needed.
 * Sent sectors no longer match, so a new serve never places a hold on a
   sent slot. Every hold therefore ends within one serve's bound below.
 
@@ -219,14 +246,20 @@ slots in four ``fakeram_256x128`` macros (16 KiB).
   cycle. A write waits at most one cycle for its way, so a two-beat write
   skid keeps one beat a cycle. The banks leave reset at the same edge, so
   parity is the same in all four.
-* Write CRC. One CRC-32C engine, 256 bits a cycle, reports
+* Write. The input register and one held entry form the two-beat write
+  skid. One CRC-32C engine, 256 bits a cycle, reports
   ``cr_valid/cr_slot/cr_crc`` after beat 15 is written.
 * Streams. The drain and serve streams share the read slot. Each holds
-  one active and one pending sector. The drain wins every cycle in which
-  it has a pending beat, credit and the right parity. The serve stream
-  takes the rest. Each stream keeps its own read CRC. At most one beat
-  returns a cycle, so one XOR network serves both streams, with a CRC
-  register per stream.
+  one active and up to two waiting requests. The drain wins every cycle
+  in which it has a pending beat, credit and the right parity. The serve
+  stream takes the rest. Each stream keeps its own read CRC. At most one
+  beat returns a cycle, so one XOR network serves both streams, with a CRC
+  register per stream. A bank therefore has two CRC data networks and
+  three CRC states, where the architecture plan counted three engines.
+* Clock gates sit on the input data, write skid, write data and
+  ``rt_data`` registers, forced on by the reset. The internal reset is the
+  ``rst_n`` pin delayed by one cycle, and only the three input valid
+  flops clear on the pin itself.
 * Credit. Each ``rd_credit`` cycle gives the drain stream one beat. A
   stream held for one cycle resumes two cycles later (the way slip), so
   the drain FIFO covers the credit round trip plus one beat (DR-8).
@@ -245,35 +278,71 @@ header SRAM                 about 2 writes (command header,       same
 commit log                  under 1 write, under 1 read           same
 ==========================  ====================================  ===========================
 
-The header SRAM is single-ported. Writes take priority, then drain reads,
-serve reads and register reads, so a sector record is in the SRAM before
-any read of it, and a register read waits for a free cycle.
+The header SRAM is single-ported. The command header goes first, then the
+sector record, then drain, serve and register reads. A sector record that
+meets a command header is held for one cycle. A record is therefore in the
+SRAM before any read of it, and a register read waits for a free cycle.
+The commit log takes the append first, then the drain read, then the
+register read. At the bank request mux the drain goes before the serve,
+and a bank stream is not offered again for 2 cycles after a request.
+
+The SRAM wrappers register the macro output every cycle, so the data is
+valid for exactly one cycle. A read launched from the caller's flops at
+edge e is sampled by the macro at edge e+1 and is on ``rdata`` in the cycle
+after edge e+2. A read granted in cycle t has its data in cycle t+3.
 
 Drain FIFO
 ~~~~~~~~~~
 
 The FIFO depth is the credit round trip plus one beat for the way slip.
-The latencies are fixed by the RTL and listed in the drain FIFO table.
+A beat popped from the FIFO into the port register at edge t frees a
+place, and the round trip runs until a beat bought with that credit can
+be loaded into the port register.
 
-=================================================  ==========================
-Drain FIFO table                                   Cycles
-=================================================  ==========================
-credit flop at the top to ``rd_credit`` sampled    (from the RTL)
-in the bank
-``rd_credit`` sampled to the beat's read           0, or 1 with the way slip
-read to ``rt_valid`` of that beat                  4
-``rt_valid`` to the beat written in the FIFO       (from the RTL)
-beat leaving ``dr_*`` to the credit flop           (from the RTL)
-credit round trip R                                (sum of the above)
-way slip                                           1
-FIFO depth, at least R + 1                         9 (``FIFO_DEPTH``)
-write beat at the bank pin to ``cr_valid``         (from the RTL)
-``rd_valid`` to the first ``rt_valid``             (from the RTL)
-commit to the first drain beat offered (L_d)       (from the RTL)
-=================================================  ==========================
+===================================================  ======
+Drain FIFO table                                     Cycles
+===================================================  ======
+pop at t to the credit decided                       1
+credit decided to ``rd_credit`` on the bank pin      1
+``rd_credit`` on the pin to the beat on ``rt_*``     5
+``rt_*`` to the beat written in the FIFO             0
+FIFO to the port register                            1
+credit round trip R                                  8
+way slip (``rd_credit`` to ``rt_*`` takes 6)         1
+FIFO depth R + 1 (``FIFO_DEPTH``)                    9
+===================================================  ======
 
-The FIFO holds 9 beats of 258 bits, with tag, LBA and stored CRC in a
-four-deep sector queue beside it, about 2,500 flops in all.
+The FIFO holds 9 beats of 258 bits (data, ``dr_last``, ``dr_error``). Its
+unit bench drains 89.94% of cycles under a ``dr_ready`` that is random at
+90%, which is every ready cycle taken, and 87.50% (7 in 8) with
+``dr_ready`` low one cycle in eight. With 8 entries the first figure fell
+to 87.77%. Credits go out one a cycle in beat order, so return beats stay
+in order with at most one a cycle, and a credit is given only for a sector
+requested in an earlier cycle. A prefetch queue holds 4 sectors. With
+``CONTROL.drain_enable`` at 0 the drain stops before beat 0 of the next
+sector.
+
+Other latencies of the RTL, in cycles:
+
+===================================================  =========================
+Path                                                 Cycles
+===================================================  =========================
+beat on ``in_*`` at edge a to its pop from the skid  1 (edge a+1, which also
+                                                     loads the bank write bus
+                                                     and ``ix_alloc_valid``)
+first beat to the index updated                      2 (edge a+2)
+first beat to the command header written             3 (edge a+3)
+write beat on the bank pins to ``cr_valid``          3, or 4 if it waited for
+                                                     its way
+last sector record written to commit                 1
+last beat of a command to commit (L_c)               about 6 to 9
+``rd_valid`` to the first ``rt_valid``               6 at the earliest
+query sampled to ``rs_valid`` seen                   5
+commit to the first drain beat offered (L_d)         not measured, about 15
+                                                     by the stages above
+===================================================  =========================
+
+The latencies that depend on the SRAM timing model are estimates.
 
 
 Clocks and crossings
@@ -294,14 +363,16 @@ Signal                     Direction           Method
 =========================  ==================  ==============================================
 ``rst_n``                  port to ``clk``     two-flop reset synchronizer
 ``rst_reg_n``              port to clk_reg     two-flop reset synchronizer
-request level              clk_reg to clk      two-flop synchronizer
-access fields (41 bits)    clk_reg to clk      held from one ``clk_reg`` cycle before the
+                                               ``u_bridge/u_reg_reset_sync``
+request level              clk_reg to clk      two-flop synchronizer ``u_req_sync``
+access fields (41 bits)    clk_reg to clk      ``hold_write``, ``hold_addr``, ``hold_wdata``,
+                                               held from one ``clk_reg`` cycle before the
                                                level rises until the level falls
-acknowledge level          clk to clk_reg      two-flop synchronizer
-read data (32 bits)        clk to clk_reg      held from one ``clk`` cycle before the
-                                               acknowledge rises, not reset
-synchronized core reset    clk to clk_reg      two-flop synchronizer (``core_alive``)
-interrupt level            clk to clk_reg      two-flop synchronizer
+acknowledge level          clk to clk_reg      two-flop synchronizer ``u_ack_sync``
+read data (32 bits)        clk to clk_reg      ``rdata_hold``, held from one ``clk`` cycle
+                                               before the acknowledge rises, not reset
+synchronized core reset    clk to clk_reg      two-flop synchronizer ``u_core_alive_sync``
+interrupt level            clk to clk_reg      two-flop synchronizer ``u_irq_sync``
 =========================  ==================  ==============================================
 
 The two buses are qualified by a synchronized level and are stable for
@@ -340,15 +411,21 @@ Minimum length of ``rst_n``. The reset has to:
 
 The last two make the longest path: 2 ``clk`` cycles to assert the core
 reset, 40 ns to the front end and 3 ``clk`` cycles back, about 46 ns or 39
-``clk`` cycles at 1.176 ns. We specify 48 ``clk`` cycles (56 ns), which
-leaves one more ``clk_reg`` edge for a synchronizer that resolves late, and
-at least 4 ``clk_reg`` cycles, whichever is longer. The second term decides
-when ``clk`` runs slower, as in shift mode.
+``clk`` cycles at 1.176 ns. The bridge as built needs about 35 ns. We
+specify 48 ``clk`` cycles (56 ns), which leaves one more ``clk_reg`` edge
+for a synchronizer that resolves late, and at least 4 ``clk_reg`` cycles
+(40 ns), whichever is longer. The second term decides when ``clk`` runs
+slower, as in shift mode.
 
 Minimum length of ``rst_reg_n``: 2 edges through its synchronizer and 2
 more edges in which the front end is held, which flush the acknowledge
 synchronizer after the request level has dropped (the core drops its
-acknowledge within 4 ``clk`` cycles). That is 4 ``clk_reg`` cycles.
+acknowledge within 4 ``clk`` cycles). That is 4 ``clk_reg`` cycles. The
+bridge as built needs 3.
+
+After either reset the front end waits for the core's acknowledge to fall
+before it takes a request, so a stale acknowledge is never taken for a
+new access.
 
 
 Scan and modes
@@ -359,32 +436,26 @@ at 1), both timed at SS and FF with 5% OCV and 35 ps setup and 8 ps hold
 uncertainty. Clock gates take ``scan_en`` on their test enable. Scan is full
 scan, stitched in synthesis, with at most 400 flops per chain and one clock
 domain per chain. Bank chains run straight to top ports: ``scan_in`` and
-``scan_out`` bits [8i+7:8i] belong to bank i and bits [47:32] to the top.
+``scan_out`` bits [8i+7:8i] belong to bank i, bits [62:32] to the top's
+own ``clk`` chains and bit 63 to its ``clk_reg`` chain.
 The scan ports take 2 ns of the 10 ns shift cycle on each side.
 
-Chain counts follow from the flop counts, which are estimates until the
-first synthesis:
+Chain counts follow from the register counts of the first synthesis
+(at ``INDEX_ENTRIES`` = 12 for the top). Scan insertion adds no flops.
 
 ========================  =========  ============  ===========  ======================
 Domain                    Flops      Chains        Ports        Flops per chain
-                          (est.)     needed        available
+                                     needed        available
 ========================  =========  ============  ===========  ======================
-bank ``clk`` (each)       2,100      6             8            about 265 on 8 chains
-top ``clk``               8,800      22            15           about 590 on 15 chains
-top ``clk_reg``           90         1             1            90
+bank ``clk`` (each)       1,839      5             8            about 230 on 8 chains
+top ``clk``               9,000      23            31           about 290 on 31 chains
+top ``clk_reg``           under 170  1             1            under 170
 ========================  =========  ============  ===========  ======================
 
-The bank estimate counts the input registers (275), write skid (532),
-SRAM wrapper registers (512), return and report outputs (329), CRC and
-stream state. The top estimate counts the ingress registers and skid
-(about 660), write bus (270), drain FIFO and sector queue (about 2,500,
-with margin to 3,200), drain and serve
-mux outputs (560), index (16 x 85 = 1,360), overflow counters (512), query
-pipeline (500), serve queue (24 x 21 = 504), registers and counters (about
-650) and ring, commit and SRAM wrapper state. The top's own 16 ports
-cannot keep its chains at 400 flops if synthesis confirms this count: 23
-top chains would be needed. The top's share of ``scan_in`` and
-``scan_out`` then has to grow before the pin order is frozen.
+The top's ``clk`` count is the 9,317 registers of the synthesis at 16
+entries, less about 85 per entry removed, less the ``clk_reg`` flops of
+the bridge (at most its 167 registers). The top needs 23 chains of at
+most 400, and 31 ports leave room for the estimate to grow.
 
 
 Area and floorplan
@@ -393,35 +464,71 @@ Area and floorplan
 Sizes
 ~~~~~
 
-We plan with 0.10 um2 per placed cell, an estimate to be replaced by the
-first synthesis.
+The first synthesis replaces the planned sizes. Cell counts are after
+synthesis, before scan, placement buffers and padding.
+
+=========================  ==========  ==========================================
+Unit                       Planned     First synthesis (cells)
+=========================  ==========  ==========================================
+bank (each)                24,000      7,176 (1,839 registers)
+top own logic              17,000      about 30,000 at 12 entries
+``journal_query``          over 8,500  16,158 at 12 entries (3,035 registers),
+                                       18,164 at 16, 20,083 at 20
+write-side units                       11,932 (drain FIFO 3,700,
+                                       ``drain_engine`` 2,900,
+                                       ``ingress_framer`` 1,450,
+                                       ``ingress_skid`` 1,000,
+                                       ``commit_tracker`` 900)
+``journal_registers``                  2,143 (504 registers)
+``register_bridge``                    554 (167 registers)
+=========================  ==========  ==========================================
+
+At 16 entries the top's own logic is 31,772 cells with 9,317 registers.
+Within ``journal_query`` at 16 entries the entries take 6,806 cells, the
+overflow filter 4,056, the serve queue 2,023, the pipeline 1,556, the serve
+engine 1,218, the serve hold 1,079 and the rest 1,226. Each entry costs
+about 500 cells, so ``INDEX_ENTRIES`` is set to 12, which comes nearest
+the planned 17,000. The top stays near 30,000 even so, because the
+write side alone takes about 11,900 cells and the query unit about
+16,200. That is below the locked ceiling of 34,000 cells. The bank is far
+below its plan of 24,000.
+
+The area per cell is about 0.16 um2 after synthesis, against the 0.10 um2
+we planned with. The figures below are estimates until placement.
 
 =================  ===========  ===========================  ===============================
-Level              Cells        Macros                       Area
+Level              Cells        Macros                       Area (estimate)
 =================  ===========  ===========================  ===============================
-bank (each)        24,000       4 x 256x128 (4 x 1,404 um2)  2,400 + 5,618 = 8,018 um2;
-                                                             at 54%, 14,850 um2
-top own logic      17,000       256x128 + 256x64             1,700 + 1,404 + 702 = 3,806 um2
-                                (1,404 + 702 um2)
-whole block        113,000      18                           about 74,300 um2 die
+bank (each)        7,200        4 x 256x128 (4 x 1,376 um2)  about 1,200 + 5,504 = 6,700 um2;
+                                                             at 54%, 12,410 um2
+top own logic      30,000       256x128 + 256x64             about 5,100 + 1,376 + 688
+                                (1,376 + 688 um2)            = 7,200 um2
+whole block        59,000       18                           about 74,650 um2 die
 =================  ===========  ===========================  ===============================
 
-A bank 368 rows tall (99.36 um) and 149.6 um wide holds 14,860 um2. The
-die is then 2 x 149.6 + 44 = 344 um wide (with edge margins) and
-2 x 99.36 + 16.1 + margins = 216 um tall, 1.59 to 1. The cross holds the
-top's 3,800 um2 at low density, because its width is set by the buses
-that meet there, not by its cells.
+The requirements put the block at about 113,000 placed cells. The first
+synthesis gives about 59,000 before scan and placement.
+
+The bank stays 368 rows tall (99.36 um, see below), so at 54% it is
+12,410 / 99.36 = 124.9 um wide (2,313 sites). The die keeps its height of
+216 um (800 rows) and its ratio of 1.6 to 1, so it is 345.6 um wide. The
+column between the banks is then 345.6 - 2 x 124.9 = 95.8 um wide, and the
+arms are 17.12 um tall. The cross has about 25,000 um2 for the top's
+7,200 um2, about 29% full, because its size is set by the buses that meet
+there and by the die ratio, not by its cells.
 
 Floorplan
 ~~~~~~~~~
 
-* Die about 344 x 216 um, fixed at RTL freeze from the measured areas.
+* Die 345.6 x 216 um (an estimate from the synthesized areas), fixed at
+  RTL freeze.
 * The banks sit in the quadrants as one hardened layout with its pins on
   its east edge: ``u_bank0`` south-west R0, ``u_bank1`` south-east MY,
   ``u_bank2`` north-west MX, ``u_bank3`` north-east R180. The pins face
   the column in every orientation.
-* The top owns a cross: a column 44 um wide from north to south, and two
-  arms 16.1 um tall from the column to the west and east edges. The arms
+* The banks are 124.9 x 99.36 um. The top owns a cross: a column 95.8 um
+  wide from north to south, and two arms 17.12 um tall from the column to
+  the west and east edges. The arms
   are logic regions, not plain channels (DR-9). The west arm holds the
   ingress registers, skid and write-bus registers. The east arm holds the
   drain FIFO, CRC compare and drain port registers. No plain channel is
@@ -442,10 +549,10 @@ Floorplan
 Pin sides follow the data flow: ingress on the west edge within the
 west arm, drain on the east edge within the east arm, read query and
 serve on the south edge of the column, register port, clocks, resets
-and scan on the north edge of the column. The arms must be 16 um tall
-for the ports: 330 ingress pins on horizontal layers within the arm have
-333 M4 tracks and 187 usable M6 tracks, where a 12 um arm would leave
-390 in all.
+and scan on the north edge of the column. The arms must be over 12 um
+tall for the ports: 330 ingress pins on horizontal layers within the
+17.12 um arm have about 355 M4 tracks and about 200 usable M6 tracks,
+where a 12 um arm would leave 390 in all.
 
 Reserved tracks and the bank height. M6 runs horizontally with a
 0.064 um pitch and offset 0.016 um, so the reserved tracks repeat every
@@ -453,8 +560,9 @@ Reserved tracks and the bank height. M6 runs horizontally with a
 is a multiple of 0.256 um. Placed MX or R180, a track at height y' in the
 bank lands at Y + H - y', which needs Y + H - 0.032 to be a multiple of
 0.256 um. With H = 99.36 um = 388 x 0.256 + 0.032 um, both hold for the
-same origins. The south banks stand at y = 0.512 um and the north banks at
-y = 115.968 um (453 x 0.256 um), which makes the arm 16.096 um tall. The
+same origins. The south banks stand at y = 0 and the north banks at
+y = 116.48 um (455 x 0.256 um), which makes the arm 17.12 um tall and
+leaves 0.16 um above the north banks. The
 banks use no M7, so their width does not affect the reserved M7 tracks.
 
 
@@ -490,9 +598,9 @@ The static drop budget of 2.5% of 0.63 V is 15.75 mV, split as 2.0%
 ==================  =============================  ===============  ==========
 Level               Power (estimate)               Current          Budget
 ==================  =============================  ===============  ==========
-bank                4 x 4 mW SRAM + 24 mW logic    63 mA            3.15 mV
-top own             4 + 2.5 mW SRAM + 17 mW logic  37 mA
-top grid, total     184 mW                         292 mA           12.6 mV
+bank                4 x 4 mW SRAM + 7.2 mW logic   37 mA            3.15 mV
+top own             4 + 2.5 mW SRAM + 30 mW logic  58 mA
+top grid, total     130 mW                         205 mA           12.6 mV
 ==================  =============================  ===============  ==========
 
 The logic figures assume 1 uW per cell at 850 MHz and are replaced by the
@@ -522,7 +630,7 @@ Synthesis maps to RVT and LVT, and repair may use SLVT within that share.
 Verification
 ------------
 
-The specification and the reference model (``tb/journal_model.sv``) come
+The specification and the reference model (``tb/journal_model_pkg.sv``) come
 before the RTL. The top-level testbench is self-checking against the
 model, written from the interface note, and tests the banks where they
 stand (``dut.u_bank0``). Sign-off runs the twelve bench runs below on the
@@ -603,9 +711,13 @@ SRAM power figures and the latencies of the drain FIFO table.
 Open points
 -----------
 
-* The top's scan ports. The flop estimate needs about 23 top chains
-  against 16 ports. The first synthesis decides, before the pin order is
-  frozen.
-* The drain FIFO table is filled from the RTL, and the ring occupancy and
-  serve bound above are checked against it.
-* ``INDEX_ENTRIES`` is set after the first synthesis.
+* The top's own logic is about 30,000 cells against the planned 17,000,
+  at the smallest legal ``INDEX_ENTRIES``. It is inside the locked
+  ceiling of 34,000 with little room left for scan and repair.
+* Bursts of short framing-error commands can lower ``in_tready``
+  (section Ring), which the architecture plan does not allow.
+* An update taken at the answer edge does not turn a serve into stall
+  (section Query pipeline), where the architecture plan asks for stall on
+  any change after the compare. The served data is correct.
+* L_d, the time from commit to the first drain beat offered, is not yet
+  measured. The ring occupancy above uses an estimate.
