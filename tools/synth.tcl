@@ -1,0 +1,86 @@
+set split [lsearch -exact $argv --]
+lassign [lrange $argv 0 3] top output sdc threads
+set boxes [lrange $argv 4 [expr {$split - 1}]]
+set sources [lrange $argv [expr {$split + 1}] end]
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+file mkdir $output
+
+# LIBRARIES
+# LVT first: it sets the units and is the main flavour. SRAM views last.
+foreach vt {LVT SLVT RVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+
+# CELLS
+# Plain rising flops with QN only, so each has a scan twin (SDFH) for the swap after the floorplan.
+# Clock gates come from the RTL wrapper alone, as nothing infers them here.
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDF*
+    DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+}
+set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
+
+# DESIGN
+read_rtl -top $top {*}[concat {*}[lmap box $boxes {list -blackbox $box}]] {*}$sources
+
+# Registers keep their names and their stored polarity, so the RTL check can pair them.
+set_reset_inputs [split $::env(SYNTH_RESETS)]
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set_thread_count $threads
+
+# Synthesis aims below the period to leave room for the scan swap, placement and the clock tree.
+set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+read_sdc -read_dir /opt/signoff $sdc
+
+# SYNTHESIS
+synthesize -stages $output/stages
+write_netlist $output/$top.v
+
+report_cell_usage > $output/cells.rpt
+report_checks -path_count 20 > $output/paths.rpt
+report_wns > $output/wns.rpt
+report_tns >> $output/wns.rpt
+
+# SLVT SHARE
+set counts [dict create L 0 R 0 SL 0]
+set total 0
+set channel [open $output/$top.v r]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*\S+_ASAP7_75t_(L|R|SL)\s} $line -> flavour]} {
+        dict incr counts $flavour
+        incr total
+    }
+}
+close $channel
+set share [expr {$total ? 100.0 * [dict get $counts SL] / $total : 0.0}]
+set limit 32
+if {[info exists ::env(SLVT_LIMIT_PCT)]} {
+    set limit $::env(SLVT_LIMIT_PCT)
+}
+set summary [format "cells %d  LVT %d  RVT %d  SLVT %d (%.1f%%, limit %s%%)" \
+    $total [dict get $counts L] [dict get $counts R] [dict get $counts SL] $share $limit]
+set channel [open $output/flavours.rpt w]
+puts $channel $summary
+close $channel
+puts $summary
+if {$share > $limit} {
+    error "SLVT share $share% is over $limit%"
+}
