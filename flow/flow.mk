@@ -1,0 +1,146 @@
+include tools/tools.mk
+
+KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PRODUCT_PLATFORM = build/platform/asap7_product
+STAMP = sh flow/stamp.sh
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+FLOW_HOOKS = flow/floorplan.mk flow/padding.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supply_pins.tcl flow/flow.mk \
+	tools/tools.mk platform/make_product_platform.tcl
+
+BANK_SOURCES = rtl/journal_bank.sv $(filter-out rtl/bank_request_%,$(wildcard rtl/bank_*.sv)) $(wildcard rtl/crc32c_*.sv) \
+	rtl/sram_256x128.sv rtl/clock_gate.sv
+TOP_SOURCES = $(filter-out $(BANK_SOURCES),$(wildcard rtl/*.sv)) $(BANK_SOURCES)
+
+SLOW_LIBS = $(foreach vt,LVT SLVT RVT,\
+	$(PRODUCT_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(PRODUCT_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(PRODUCT_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(PRODUCT_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(PRODUCT_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SRAM_LIBS = $(PRODUCT_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PRODUCT_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: FORCE platform bank-synth bank-place bank-abstract top-synth top-place floorplan-check-bad top-floorplan-check \
+	ci-bank-place ci-equivalence ci-floorplan ci-top-synth
+
+# PRODUCT PLATFORM
+build/platform/inputs.stamp: FORCE
+	@$(STAMP) $@ platform/make_product_platform.tcl -- $(KIT_PLATFORM)
+
+$(PRODUCT_PLATFORM)/config.mk: build/platform/inputs.stamp
+	tclsh platform/make_product_platform.tcl $(KIT_PLATFORM) $(PRODUCT_PLATFORM)
+
+platform: $(PRODUCT_PLATFORM)/config.mk
+
+# LEVEL FLOW
+# $(1) level, $(2) sources, $(3) black boxes, $(4) resets, $(5) SRAM and block views, $(6) removed ports
+define level_flow
+$(1)_RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
+$(1)_NETLIST = build/$(1)/synth/$(1).v
+$(1)_STAGES = 2_floorplan 3_3_place_gp 3_place
+
+build/$(1)/synth.stamp: FORCE
+	@$$(STAMP) $$@ $(2) constraints/$(1).sdc tools/synth.tcl tools/tools.mk -- $(3) $(4) $$(SYNTH_AIM)
+
+$$($(1)_NETLIST): build/$(1)/synth.stamp | $$(PRODUCT_PLATFORM)/config.mk
+	rm -rf build/$(1)/synth
+	mkdir -p build/$(1)/synth
+	$$(call synthesize,$(1),build/$(1)/synth,constraints/$(1).sdc,$(3),$(2),$(4))
+	cat build/$(1)/synth/flavours.rpt
+
+build/$(1)/place.stamp: $$($(1)_NETLIST) $(5) FORCE
+	@$$(STAMP) $$@ $$($(1)_NETLIST) $(5) constraints/$(1).sdc $$(wildcard flow/$(1)/*) $$(FLOW_HOOKS) \
+		-- $$(FLOW_DONT_USE) $$(TOOL_THREADS)
+
+build/$(1)/3_place.odb: build/$(1)/place.stamp $$(PRODUCT_PLATFORM)/config.mk
+	rm -rf build/$(1)/orfs $$(addprefix build/$(1)/,$$(addsuffix .odb,$$($(1)_STAGES)) $$(addsuffix .def,$$($(1)_STAGES)))
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
+	cp constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call orfs,$(1)) do-1_synth do-floorplan do-place > build/$(1)/flow.log 2>&1 \
+		|| { grep -E "Error|ERROR" build/$(1)/flow.log | tail -5; exit 1; }
+	for stage in $$($(1)_STAGES); do \
+		cp $$($(1)_RESULTS)/$$$$stage.odb build/$(1)/ && \
+		STAGE_DB=build/$(1)/$$$$stage.odb STAGE_DEF=build/$(1)/$$$$stage.def \
+			$$(call pnr_script,flow/export_stage.tcl,build/$(1)/$$$$stage.def.log) || exit 1; \
+	done
+
+build/$(1)/3_3_place_gp_timing.rpt build/$(1)/3_place_timing.rpt: build/$(1)/%_timing.rpt: build/$(1)/3_place.odb
+	STAGE_DB=build/$(1)/$$*.odb STAGE_SDC=constraints/$(1).sdc STAGE_LIBS="$(filter %.lib,$(5))" STAGE_REPORT=$$@ \
+		PLATFORM_DIR=$$(PRODUCT_PLATFORM) SIGNOFF_MODE=func \
+		$$(call pnr_script,flow/report_timing.tcl,build/$(1)/$$*_timing.log)
+	head -4 $$@
+
+build/$(1)/3_place_check.rpt: build/$(1)/3_place.odb
+	STAGE_DB=$$< STAGE_SDC=constraints/$(1).sdc STAGE_LIBS="$(filter %.lib,$(5))" STAGE_REPORT=$$@ \
+		PLATFORM_DIR=$$(PRODUCT_PLATFORM) SIGNOFF_MODE=func \
+		$$(call pnr_script,flow/check_place.tcl,build/$(1)/check_place.log)
+	tail -1 $$@
+
+build/$(1)/floorplan_check.rpt: build/$(1)/3_place.odb scripts/check_floorplan.tcl
+	rm -f $$@
+	STAGE_DB=$$< PLATFORM_DIR=$$(PRODUCT_PLATFORM) FLOORPLAN_LEVEL=$(1) \
+		FLOW_CONFIG=flow/$(1)/config.mk SYNTH_CELLS=build/$(1)/synth/cells.rpt FLOORPLAN_REPORT=$$@.new \
+		$$(PNR_BATCH) scripts/check_floorplan.tcl > build/$(1)/floorplan_check.log 2>&1; \
+		status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
+
+build/$(1)/equivalence.pass: build/$(1)/3_place.odb $(2)
+	rm -rf build/$(1)/equivalence $$@
+	mkdir -p build/$(1)/equivalence/in
+	STAGE_DB=$$< NETLIST_OUT=build/$(1)/equivalence/in/net.v REMOVED_PORTS="$(6)" \
+		$$(call pnr_script,flow/write_netlist.tcl,build/$(1)/equivalence/netlist.log)
+	$$(call write_reference,$(1),build/$(1)/equivalence/in/ref.v,$(2),$(6),$(3)) \
+		> build/$(1)/equivalence/reference.log 2>&1 || { tail -5 build/$(1)/equivalence/reference.log; exit 1; }
+	cp -r build/$(1)/synth/stages build/$(1)/equivalence/in/stages
+	tclsh tools/equivalence_job.tcl $(1) in/ref.v in/net.v in/stages "$(EQ_CLOCKS_$(1))" "scan_en 0" \
+		$$(foreach lib,$$(SLOW_LIBS) $$(filter-out %/journal_bank.lib,$$(filter %.lib,$(5))),$$$$(readlink -f $$(lib))) > build/$(1)/equivalence/job.yaml
+	$$(call equivalence,build/$(1)/equivalence)
+	touch $$@
+endef
+
+EQ_LIBS = $(SLOW_LIBS) $(SRAM_LIBS)
+
+# BANK
+EQ_CLOCKS_journal_bank = clk
+$(eval $(call level_flow,journal_bank,$(BANK_SOURCES),,rst_n,$(PRODUCT_PLATFORM)/lib/NLDM/fakeram_256x128.lib,scan_out))
+
+bank-synth: $(journal_bank_NETLIST)
+bank-place: build/journal_bank/3_place.odb build/journal_bank/3_3_place_gp_timing.rpt build/journal_bank/3_place_timing.rpt
+
+# The top reads the bank as a hardened block, from the views of its placed database.
+build/journal_bank/views/journal_bank.lib: build/journal_bank/3_place.odb
+	rm -rf build/journal_bank/views
+	mkdir -p build/journal_bank/views
+	STAGE_DB=$< STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(PRODUCT_PLATFORM)/lib/NLDM/fakeram_256x128.lib" \
+		PLATFORM_DIR=$(PRODUCT_PLATFORM) SIGNOFF_MODE=func TIMING_VIEW=1 VIEW_DIR=build/journal_bank/views \
+		$(call pnr_script,flow/write_abstract.tcl,build/journal_bank/views/abstract.log)
+
+build/journal_bank/views/journal_bank.lef: build/journal_bank/views/journal_bank.lib
+
+bank-abstract: build/journal_bank/views/journal_bank.lib
+
+# TOP
+BANK_VIEWS = build/journal_bank/views/journal_bank.lib build/journal_bank/views/journal_bank.lef
+EQ_CLOCKS_journal = clk clk_reg
+$(eval $(call level_flow,journal,$(TOP_SOURCES),journal_bank,rst_n rst_reg_n,$(SRAM_LIBS) $(BANK_VIEWS),scan_out))
+
+top-synth: $(journal_NETLIST)
+top-place: build/journal/3_place.odb build/journal/3_3_place_gp_timing.rpt build/journal/3_place_timing.rpt
+
+# CI
+ci-bank-place: build/journal_bank/3_place_check.rpt build/journal_bank/3_3_place_gp_timing.rpt build/journal_bank/3_place_timing.rpt
+ci-equivalence: build/journal_bank/equivalence.pass
+ci-top-synth: $(journal_NETLIST)
+
+ci-floorplan: build/journal_bank/floorplan_check.rpt
+top-floorplan-check: build/journal/floorplan_check.rpt
+
+# The floorplan check on a bank with known faults: this target passes only if the check fails on them.
+floorplan-check-bad: build/journal_bank/3_place.odb
+	STAGE_DB=$< BAD_DB=build/journal_bank/floorplan_bad.odb \
+		$(call pnr_script,tests/cases/floorplan_bad_bank.tcl,build/journal_bank/floorplan_bad.log)
+	! STAGE_DB=build/journal_bank/floorplan_bad.odb PLATFORM_DIR=$(PRODUCT_PLATFORM) FLOORPLAN_LEVEL=journal_bank \
+		FLOW_CONFIG=flow/journal_bank/config.mk SYNTH_CELLS=build/journal_bank/synth/cells.rpt \
+		FLOORPLAN_REPORT=build/journal_bank/floorplan_bad.rpt \
+		$(PNR_BATCH) scripts/check_floorplan.tcl > build/journal_bank/floorplan_bad_check.log 2>&1
+	grep -F "FAIL pin rd_credit is on north, not east" build/journal_bank/floorplan_bad.rpt
+	grep -F "FAIL u_sram1.u_macro is MY, not R0" build/journal_bank/floorplan_bad.rpt

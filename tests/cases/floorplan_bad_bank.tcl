@@ -1,0 +1,15 @@
+read_db $::env(STAGE_DB)
+set block [ord::get_db_block]
+
+# a control pin on the north edge
+set die [$block getDieArea]
+set north [ord::dbu_to_microns [$die yMax]]
+place_pin -pin_name rd_credit -layer M5 -location [list 100.008 [expr {$north - 0.12}]] -pin_size {0.024 0.24}
+
+# the east SRAM of the first pair turned away from its register strip
+set ram [$block findInst u_sram1.u_macro]
+$ram setPlacementStatus PLACED
+$ram setOrient MY
+$ram setPlacementStatus FIRM
+
+write_db $::env(BAD_DB)
