@@ -41,5 +41,5 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/padding.tcl
-export SCAN_CHAINS = {clk 32 46} {clk_reg 47 47}
+export SCAN_CHAINS = {clk 32 62} {clk_reg 63 63}
 export SCAN_MAX_FLOPS = 400
