@@ -36,9 +36,31 @@ ci-early-top: $(journal_NETLIST)
 
 build/journal_bank/3_place.def: build/journal_bank/3_place.odb
 
-# MODELS
-model:
-	$(MAKE) -C model
+# MODEL CHECKING
+# Not part of CI. Each verifier must end on "No error found" within five
+# minutes, and a missing rumur (Debian package rumur) fails the target.
+
+RUMUR ?= rumur
+MODEL_BUILD := build/model
+MODEL_THREADS := 2
+MODELS := ring index_pipeline
+
+model: $(MODELS:%=$(MODEL_BUILD)/%.log)
+
+.SECONDARY: $(MODELS:%=$(MODEL_BUILD)/%.c) $(MODELS:%=$(MODEL_BUILD)/%.verifier)
+
+$(MODEL_BUILD)/%.c: model/%.m
+	mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	$(CC) -std=gnu11 -O2 -mcx16 -o $@ $< -lpthread
+
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
+	timeout 300 ./$< > $@.part 2>&1 || { grep -v "^	 thread" $@.part | tail -60; exit 1; }
+	grep -q "No error found" $@.part
+	mv $@.part $@
+	grep "states, " $@
 
 include tools/simulation.mk
 
