@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 8
 
 # LANDING CHECKS
 CI_STEPS = ci-lock ci-function-top ci-function-bank ci-bank-place ci-equivalence ci-floorplan floorplan-check-bad \
-	ci-early-bank ci-top-synth ci-early-top ci-xcheck
+	ci-early-bank ci-top-synth ci-early-top ci-xcheck ci-checks ci-scan-bank
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -71,3 +71,69 @@ ci-xcheck:
 	grep -F "xcheck PASS" build/xcheck/good/run.log
 	! $(call four_state,build/xcheck/bad,+xcheck_skip_reset)
 	grep -F "xcheck FAIL" build/xcheck/bad/run.log
+
+# OWN CHECKS
+# They read the final databases by default; CI points them at the placed bank.
+BANK_DB ?= build/journal_bank/6_final.odb
+TOP_DB ?= build/journal/6_final.odb
+CHECK_ENV = PLATFORM_DIR=$(PRODUCT_PLATFORM) TOP_DB=$(TOP_DB) BANK_DB=$(BANK_DB)
+
+.PHONY: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing \
+	check-scan-bank checks checks-bad
+
+check-rules-bank:
+	mkdir -p build/checks
+	STAGE_DB=$(BANK_DB) $(CHECK_ENV) $(PNR_BATCH) scripts/check_rules.tcl | tee build/checks/rules_bank.rpt
+	tail -1 build/checks/rules_bank.rpt | grep -qx PASS
+
+check-rules-top:
+	mkdir -p build/checks
+	STAGE_DB=$(TOP_DB) $(CHECK_ENV) $(PNR_BATCH) scripts/check_rules.tcl | tee build/checks/rules_top.rpt
+	tail -1 build/checks/rules_top.rpt | grep -qx PASS
+
+check-slvt:
+	tclsh scripts/check_slvt.tcl $(BANK_DB:.odb=.def) $(TOP_DB:.odb=.def)
+
+check-channels:
+	STAGE_DB=$(TOP_DB) $(CHECK_ENV) $(PNR_BATCH) scripts/check_channels.tcl | tee build/checks/channels.rpt
+	tail -1 build/checks/channels.rpt | grep -qx PASS
+
+check-insertion:
+	for corner in slow fast; do \
+		FLAT_CORNER=$$corner $(CHECK_ENV) $(PNR_BATCH) scripts/check_insertion.tcl | tee build/checks/insertion_$$corner.rpt; \
+		tail -1 build/checks/insertion_$$corner.rpt | grep -qx PASS || exit 1; \
+	done
+
+check-flat-timing:
+	for mode in func shift; do for corner in slow fast; do \
+		SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner $(CHECK_ENV) $(PNR_BATCH) scripts/flat_timing.tcl \
+			| tee build/checks/flat_$${mode}_$$corner.rpt; \
+		tail -1 build/checks/flat_$${mode}_$$corner.rpt | grep -qx PASS || exit 1; \
+	done; done
+
+check-scan-bank:
+	mkdir -p build/checks/journal_bank
+	STAGE_DB=$(BANK_DB) VIEW_DIR=build/checks/journal_bank $(CHECK_ENV) $(PNR_BATCH) scripts/level_views.tcl \
+		> build/checks/journal_bank/views.log 2>&1
+	python3 scripts/scan_shift.py --top journal_bank --netlist build/checks/journal_bank/netlist.v \
+		--chains build/journal_bank/flow.log --model rtl/models/fakeram_256x128.sv --build build/checks/scan_bank
+
+checks: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing check-scan-bank
+
+# Each own check must fail on its bad input; these targets pass only when it does.
+checks-bad:
+	mkdir -p build/checks
+	STAGE_DB=$(BANK_DB) BAD_DB=build/checks/rules_bad.odb $(PNR_BATCH) tests/cases/check_rules_bad.tcl \
+		> build/checks/rules_bad_build.log 2>&1
+	! STAGE_DB=build/checks/rules_bad.odb $(CHECK_ENV) $(PNR_BATCH) scripts/check_rules.tcl > build/checks/rules_bad.rpt 2>&1
+	grep -x FAIL build/checks/rules_bad.rpt
+	! tclsh scripts/check_slvt.tcl tests/cases/check_slvt_bad.def > build/checks/slvt_bad.rpt 2>&1
+	grep -x FAIL build/checks/slvt_bad.rpt
+
+# The landing check runs the own checks on the placed bank.
+ci-checks: build/journal_bank/3_place.odb
+	$(MAKE) --no-print-directory check-rules-bank checks-bad BANK_DB=build/journal_bank/3_place.odb
+	tclsh scripts/check_slvt.tcl build/journal_bank/3_place.def
+
+ci-scan-bank: build/journal_bank/3_place.odb
+	$(MAKE) --no-print-directory check-scan-bank BANK_DB=build/journal_bank/3_place.odb
