@@ -4,9 +4,10 @@ Design review
 The architecture plan was reviewed against the requirements before design
 work began ("Design review of the architecture plan", findings DR-1 to
 DR-16). Findings R2-1 to R2-3 came later, from reading the revised plan
-against the requirements. Each fix is now part of the specification, and
-each finding names the bench run, model or sign-off check that covers it.
-DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
+against the requirements, and M-1 and M-2 from the protocol models. Each
+fix is now part of the specification, and each finding names the bench
+run, model case or sign-off check that covers it. DR-1 to DR-11, the
+three R2 findings and the two M findings are serious, the rest minor.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,8 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
      - Valid bit per entry, cleared when the last sector is sent or the
        command is discarded. The commit record carries the entry number.
      - ``test=ring`` (ring taken round twice, reads of drained ranges
-       miss), ``model/index_pipeline.m``
+       miss), ``model/index_pipeline.m`` (no valid entry outlives its
+       command, no serve of a sent slot)
    * - DR-3
      - With steady 1-sector writes about 65 commands are live, more than
        any entry count, and a single overflow flag stalled every read
@@ -51,7 +53,8 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
      - serious
      - Serve limit in sectors. Sent sectors no longer match, so no new
        hold lands on them.
-     - ``test=serve``, ``model/ring.m``
+     - ``test=serve``, ``model/ring.m`` (serves only of committed, unsent
+       slots, every hold can end), ``test=ring`` (R-2)
    * - DR-5
      - An entry reused one cycle after the compare made the answer stage
        serve the new command's slots while they were being written. A
@@ -63,7 +66,7 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
        serve holds its slots from the ``rs_valid`` cycle, before a slot
        sent at that edge can be freed.
      - ``model/index_pipeline.m``, ``test=index`` (updates at every
-       edge from 0 to 4 after a query)
+       edge from 0 to 4 after a query, I-1, I-4)
    * - DR-6
      - A command with count 2 and ``in_tlast`` on beat 16, framed by
        count, shifted every later command by one sector with CRCs still
@@ -160,7 +163,8 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
      - serious
      - Each entry keeps the original range. Eviction and release both use
        the blocks of the original first and last sector.
-     - ``test=index`` (overflow release), ``model/index_pipeline.m``
+     - ``test=index`` (overflow release, I-3), ``model/index_pipeline.m``
+       (counters match the evicted commands)
    * - R2-2
      - A read of all 64 sectors of a committed 64-sector command, with an
        empty serve queue, exceeds the limit and was answered stall. Every
@@ -178,5 +182,28 @@ DR-1 to DR-11 and the three R2 findings are serious, the rest minor.
      - serious
      - Limit lowered to 24 sectors: 24 x 32 = 768 cycles, about 800 with
        way slip and latency, inside the margin.
-     - ``test=serve`` (alternating-bank reads under full-rate writes),
-       ``model/ring.m``
+     - ``test=serve`` (alternating-bank reads under full-rate writes).
+       ``model/ring.m`` shows only that every hold ends, at a limit of 2.
+   * - M-1
+     - The done port is shared by the last sector sent and a discarded
+       command. A discard detected in the cycle in which the drain sends a
+       command's last sector gives two done pulses at once, and the one
+       lost leaves an entry valid or an overflow counter raised for good.
+     - serious
+     - The drain's done goes first and the discard waits in one register.
+       Last sectors are sent at least 16 cycles apart, and the ingress
+       holds back a further discard while one waits. The models send the
+       discard done from the drain instead and do not cover this path.
+     - ``test=framing`` (discards while the drain sends), ``test=index``
+       (I-2 with a discarded command)
+   * - M-2
+     - The specification did not say when a discard record may be
+       appended. A record appended before the bank has reported the CRC of
+       a sector already handed to it lets the drain skip and free the
+       slot, and the late report is counted for the slot's next owner,
+       which commits before its own sector has landed.
+     - serious
+     - The discard record waits until every complete sector handed to a
+       bank has reported. A partial sector keeps its slot without a
+       report.
+     - ``model/ring.m``, ``test=ring`` (R-1)

@@ -95,13 +95,15 @@ outcome of every update in every stage. The hardware per stage is:
    slot to serve are formed. Both ranges are at most 64 sectors, so once
    they overlap the low 8 bits of the LBAs order them. The stage also
    registers whether the winner was touched by an update taken at edges 1
-   to 3, from the vectors carried since the compare.
+   to 3, from the vectors carried since the compare. A shrink in that
+   window must give stall, because the sector just sent could otherwise be
+   served and its slot freed before the hold exists (I-1).
 #. Answer (edge 4). A touched winner gives stall. The stage reads the
    serve room, clips the overlap and loads ``rs_*`` and the serve queue.
    An update taken at edge 4 itself does not count. The new serve holds
    its slots from the ``rs_valid`` cycle on, and a slot sent at edge 4 is
-   freed at edge 5 at the earliest, so the hold already covers it. Such a
-   serve can name a sector sent at the answer edge, which the
+   freed at edge 5 at the earliest, so the hold already covers it (I-4).
+   Such a serve can name a sector sent at the answer edge, which the
    architecture plan's rule (stall on any change after the compare) would
    have turned into stall.
 
@@ -129,14 +131,15 @@ Ring
 * A slot is sent when its last beat leaves the drain port (the index is
   shrunk or freed at that edge), and freed at the earliest in the cycle
   after. The ring frees one slot a cycle, in ring order, and never frees
-  the slot of ``srv_hold_slot`` or anything after it.
+  the slot of ``srv_hold_slot`` or anything after it (R-2).
 * The slots of a discarded command are passed by the send pointer
   without draining, all of them in one step. The tail then frees them one
   a cycle like any other slots.
 * The commit record of a discarded command waits until every complete
   sector that the command handed to a bank has reported its CRC. A late
-  report would otherwise be taken for the slot's next owner (ring model
-  finding).
+  report would otherwise be taken for the slot's next owner, which would
+  then commit before its own sector has landed (R-1). A partial sector
+  keeps its slot without a report.
 * ``in_tready`` stays high while 4 or more slots are free. At most one
   first beat can arrive in the two cycles that the flop and skid add, so
   every accepted first beat finds a slot. The ready flop is loaded from
@@ -168,7 +171,8 @@ Index
   command's current start LBA, current count and first slot (which advance
   as sectors are sent), its sequence number, a valid bit and a committed
   bit, and its original range (R2-1). For the original range it is enough
-  to keep the blocks ``lba[11:6]`` of the first and last sector.
+  to keep the blocks ``lba[11:6]`` of the first and last sector. Eviction
+  and release must both use it (I-3).
 * Entries are reused in allocation order. If the entry to be reused is
   still valid, its command is evicted: the overflow counters of every
   block of its original range are incremented (one or two blocks).
@@ -176,7 +180,19 @@ Index
   still holds that command (same sequence), the valid bit is cleared.
   Otherwise the command was evicted and the counters of its original
   blocks are decremented. An eviction and the done of the same command at
-  the same edge change no counter.
+  the same edge change no counter. Counting the evicted command from the
+  valid bit before the done would leave a counter that never returns to
+  zero (I-2).
+* The done pulse of a discarded command is sent by the ingress when it
+  detects the framing error, and the entry clears a few cycles later,
+  long before the drain skips the slots. Until then the entry is valid and
+  uncommitted, so a query on it stalls. Afterwards a query misses or
+  matches an older command, which is correct because a discarded command
+  is never served and no entry names its slots. The drain and the ingress
+  share the done port. The drain's pulse goes first and a discard that
+  meets it waits in one register. Last sectors are sent at least 16
+  cycles apart and the ingress holds back a further discard while one
+  waits, so the port never needs two pulses in one cycle.
 * The overflow counters are 8 bits wide: at most 128 commands are live,
   because each holds at least one slot.
 * Sequence numbers are 8 bits wide. An evicted command cannot meet its own
@@ -201,8 +217,10 @@ Serve queue and hold
   and the answer is stall only when no room is left (R2-2).
 * ``srv_hold_slot`` is the oldest slot that any queued or active serve has
   still to read. A slot's hold ends with its last returned beat, not with
-  its request (ring model finding). A serve answered at edge 4 holds from
-  the cycle after edge 4, the cycle in which ``rs_valid`` is high.
+  its request, because a bank's serve reads and writes are independent
+  (R-2). A serve answered at edge 4 holds from the cycle after edge 4, the
+  cycle in which ``rs_valid`` is high, and the ring's free decision in
+  that cycle already sees the hold (I-4).
 * The hold covers the queued sectors, the sector whose stored CRC is being
   read from the header SRAM, and the active sector until its last bank
   beat. It can last up to two cycles longer than needed.
@@ -648,16 +666,18 @@ Run                                              Covers
 ``+test=random +seed=2 +ready=one_in_eight``     ``dr_ready`` low one cycle in eight (the way slip)
 ``+test=ring``                                   the 64, 1, 64 sequence with no ``in_tready`` low cycle; the ring
                                                  taken round twice with 32-sector commands and reads of drained
-                                                 ranges (miss); the drain figure measured port to port
+                                                 ranges (miss); the drain figure measured port to port;
+                                                 model cases R-1 and R-2
 ``+test=index``                                  overflow under steady one-sector writes with reads of other
                                                  blocks (miss); allocation, commit, shrink and done in every
                                                  stage of the query pipeline; overflow release by the original
-                                                 range; the index model's counterexamples
+                                                 range; model cases I-1 to I-4
 ``+test=serve``                                  serve holds under full-rate writes with reads of committed
                                                  ranges and of the oldest sector, alternating-bank reads; clip
                                                  to room
 ``+test=framing``                                early, late, zero and oversize counts, each followed by good
-                                                 commands
+                                                 commands; discards detected while the drain sends, so that
+                                                 a discard meets the done of a last sector
 ``+test=crc``                                    ``ERROR_INJECT`` on a drained and on a served sector
 ``+test=registers``                              every register, clear against increment, RW1C against a new
                                                  error, indirect SRAM reads
@@ -667,28 +687,6 @@ Run                                              Covers
                                                  after
 ``+test=reset_both``                             both resets together from a random start, at the minimum lengths
 ===============================================  ================================================================
-
-Models. Two Murphi models, run by ``make model`` outside CI, check the
-protocol before its RTL at the smallest size at which requests collide:
-
-* ``model/ring.m``, the ring protocol as messages: 4 slots, 2 banks,
-  commands of up to 2 sectors over 2 LBAs, serve limit 2, two-deep write
-  and read queues. It checks slot ownership, the data of every drained and
-  served sector, commit, drain and answer order, and that the ring drains
-  and holds release. It leaves out cycle timing, beats within a sector,
-  credit, CRC values, the overflow filter and resets, and it takes the
-  index as exact.
-* ``model/index_pipeline.m``, the index and the five-stage query pipeline
-  cycle by cycle, with allocation, commit, shrink and done free to arrive
-  in any cycle. It checks that a serve names only committed, unsent
-  sectors of the newest overlapping command, that every stall and miss is
-  the one the stage table gives, and that the overflow counters return to
-  zero.
-
-Each counterexample becomes a directed case in ``+test=index`` or
-``+test=serve``. Two decisions came from the ring model: the commit record
-of a discarded command waits for the CRC reports of its complete sectors,
-and a serve hold ends with the sector's last returned beat.
 
 Our own scripts cover the rest:
 
@@ -706,6 +704,138 @@ Every figure that depends on the SRAM timing rests on a typical-only model
 with a 10% derate, and is an estimate: the SRAM clock-to-output and setup
 in the bank's critical paths, the clock insertion to SRAM pins, the
 SRAM power figures and the latencies of the drain FIFO table.
+
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the ring and index protocol at the smallest sizes
+at which requests collide. ``make model`` runs them outside CI on 2
+threads, and a model fails unless it ends on "No error found" within five
+minutes. Both keep ring positions relative to the tail and command
+numbers relative to the oldest live command, and renumber them at every
+free. With absolute pointers every state would recur once per turn of the
+ring, and the ring model did not finish within the limit that way.
+
+==========================  ===============================================  ==========  =====
+Model                       Size                                             States      Time
+==========================  ===============================================  ==========  =====
+``model/ring.m``            4 slots in 2 banks, commands of 1 or 2 sectors   2,141,984   74 s
+                            over 2 LBAs, a write skid of 2 sectors per
+                            bank, serve limit 2 in at most 2 serves
+``model/index_pipeline.m``  2 entries, 3 live commands, 4 slots, LBAs 0 to   1,492,982   217 s
+                            2 in blocks of 2, commands and queries of 1 or
+                            2 sectors, serve limit 1 in one serve
+==========================  ===============================================  ==========  =====
+
+The ring model has one rule per step of a unit (allocate, hand to a bank,
+land, commit, discard, send, free, query, serve) acting on messages, and
+it explores every interleaving. Commands and queries never stop, so the
+ring wraps in every long path. It checks that:
+
+* every slot state agrees with the tail, send and head pointers, and every
+  owned slot belongs to the command at its ring position;
+* commits, drains and answers keep ring order, and every drained or served
+  sector carries the data written to it;
+* a serve names only committed, unsent slots, within the serve limit;
+* from every state the ring can drain to empty and every hold can end.
+
+It leaves out cycle timing, beats within a sector, credit, the drain FIFO,
+the bank stream priority, CRC values, count errors, the overflow filter,
+resets and the ``in_tready`` margin. The index is exact and answers at
+once. A sector's bank read and its last beat are one step, so the rule
+that a hold lasts until the last returned beat is assumed there and not
+checked.
+
+The index model runs cycle by cycle. In every cycle any mix of a first
+beat (with eviction), a commit, a sent or skipped sector, a discard, a
+served sector and a query may occur, and the ring frees a slot in the
+first cycle it may. Every answer is checked against the commands that
+existed at the compare:
+
+* the answer leaves exactly 5 edges after the query;
+* a serve names only committed sectors of the newest command covering each
+  LBA, none of them sent before the answer cycle;
+* a miss is wrong while a command seen at the compare, and not discarded,
+  still has an unsent sector in the range;
+* no slot is freed while a serve has still to read it;
+* the overflow counters match the evicted live commands and return to
+  zero, and every evicted command is older than every indexed one.
+
+It leaves out data, banks and CRC, and a command takes all of its slots at
+its first beat. Only one query is in the pipeline and one serve queued at
+a time, and liveness is left to the ring model. At 217 s the index model
+is close to the limit. With two queries in flight, 4 LBAs and a serve
+limit of 2 it ran past five minutes.
+
+Each case below is a counterexample that a model gave with its rule
+relaxed. The testbench carries each as a directed case.
+
+=====  ==================================================================  ===============
+Case   Rule the model needed                                               Run
+=====  ==================================================================  ===============
+R-1    The commit record of a discarded command waits for the CRC reports  ``+test=ring``
+       of its complete sectors. Without it, a late report is counted for
+       the slot's next owner, which commits before its sector has landed.
+R-2    The ring never frees a held slot, and a hold ends with the last     ``+test=ring``
+       returned beat. Without it, a served slot is freed and rewritten
+       before the serve reads it.
+I-1    A shrink of the winner at edges 1 to 3 gives stall. Checking only   ``+test=index``
+       the valid bit and sequence, a sector sent at edge 3 was served and
+       its slot could be freed before the hold existed.
+I-2    An allocation evicts only a command still valid after the done of   ``+test=index``
+       the same edge. Counting one whose done falls at that edge left an
+       overflow counter that never returned to zero.
+I-3    Eviction counts the blocks of the original range (R2-1). Counting   ``+test=index``
+       the current range let a done release a block it never counted, and
+       a query of another open evicted command missed.
+I-4    A serve holds from the ``rs_valid`` cycle, and the ring's free in   ``+test=index``
+       that cycle sees the hold. With the hold one cycle later, a sector
+       sent at the answer edge was freed under the serve.
+=====  ==================================================================  ===============
+
+Where the RTL departs from the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models were written with four choices that the RTL does not make.
+The specification follows the RTL, which is also safe:
+
+* Discard done. The models send a discarded command's done when the drain
+  skips its last slot, which keeps one pulse a cycle on the done port
+  without a buffer. The RTL sends it from the ingress at detection and
+  buffers a discard that meets a drain done (section Index). The entry
+  clears earlier, so a query that would have stalled on it misses or
+  matches an older command instead. Both are correct for a command that
+  is never served.
+* Change check. The index model snapshots the winner at the compare and
+  stalls unless the live entry still has the same valid bit, sequence,
+  first slot and committed bit at the answer. The RTL reads the winner's
+  fields from the live entry at the select and stalls on any touch of its
+  entry at edges 1 to 3 (section Query pipeline). Every change the model
+  compares is such a touch, so the RTL stalls at least as often, and when
+  it serves, the fields are those the compare saw. Both ignore an update
+  at edge 4 and hold from the ``rs_valid`` cycle.
+* Newest match. The index model takes the match whose first slot is
+  furthest from the send pointer. The RTL takes the newest by allocation
+  order. Entries are allocated in ring order, so both give the same
+  winner.
+* Serve limit. The models use 2 and 1 sectors, where the clip and the full
+  queue meet, against the design's 24. The clip and room logic does not
+  depend on the limit, and the hold bound at 24 is derived in section
+  Serve queue and hold.
+
+The models therefore do not cover the following, which rest on the bench
+runs given:
+
+* the discard done from the ingress, its wait register and an allocation
+  and discard at one edge (``+test=framing``, ``+test=index``);
+* the per-entry change vectors and the select by allocation pointer over
+  12 entries (``+test=index``);
+* the room count, the 24-entry queue and the hold bound at 24 sectors
+  (``+test=serve``);
+* the full widths of pointers, sequence numbers, overflow counters, blocks
+  and LBAs (``+test=ring``, ``+test=index``).
+
 
 
 Open points
