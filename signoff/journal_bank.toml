@@ -40,6 +40,11 @@ load_ff = 4.0
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
+# The bench holds the whole top, whose commit log is this macro.
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/journal_bank.sdc"]
