@@ -134,6 +134,12 @@ control outputs ``in_tready``, ``dr_valid``, ``rs_valid``,
 ``rs_data_valid``, ``reg_ack`` and ``reg_irq`` are never unknown once the
 resets have been applied.
 
+A core reset also clears the flags that go with the valids: ``dr_last``,
+``dr_end``, ``dr_error``, ``rs_data_last`` and ``rs_data_error`` read 0,
+and ``rs_code`` reads 0 (miss), from the cycle in which the valids are
+low until the first beat or answer after the reset. ``reg_rdata`` reads 0
+after a register reset until the first read is acknowledged.
+
 Port budgets
 ~~~~~~~~~~~~
 
