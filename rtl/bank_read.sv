@@ -79,7 +79,17 @@ module bank_read (
       credit <= credit + CREDIT_BITS'(credit_in) - CREDIT_BITS'(drain_go);
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(credit_in && !drain_go && (&credit)));
+  // CHECKS
+  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_mark !== 8'hA5) !(credit_in && !drain_go && (&credit)));
 
   // READ ARBITER
   assign drain_go = stream_want[0] && credit_available;

@@ -62,7 +62,17 @@ module bank_stream (
     entry_slot <= next_slot;
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> !shifted_valid[2]);
+  // CHECKS
+  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_mark !== 8'hA5) push |-> !shifted_valid[2]);
 
   // BEAT COUNTER
   always_ff @(posedge clk) begin

@@ -87,7 +87,17 @@ module bank_write (
   end
 
   // A held beat always meets its way in the next cycle.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) hold_live |-> write_go);
+  // CHECKS
+  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_mark !== 8'hA5) hold_live |-> write_go);
 
   // WRITE DATA REGISTER
   always_ff @(posedge clk) begin

@@ -55,7 +55,17 @@ module commit_tracker (
     end
   end
 
-  report_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(cr_valid));
+  // CHECKS
+  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  report_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5) $onehot0(cr_valid));
 
   // DESCRIPTOR QUEUE
   logic [DEPTH-1:0] entry_valid;

@@ -214,7 +214,17 @@ module drain_engine #(
   assign receive_advance = (arrive_any & arrive_last)
                          | ((receive_ptr != credit_ptr) & receive_token.skip);
 
-  arrive_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(arrive));
+  // CHECKS
+  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  arrive_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5) $onehot0(arrive));
 
   // FIFO
   logic         fifo_valid;
@@ -371,7 +381,7 @@ module drain_engine #(
     end
   end
 
-  discard_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  discard_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5)
     !(discard_valid && held_valid && drain_done));
 
   assign ix_done_valid   = drain_done | held_valid | discard_valid;

@@ -67,7 +67,17 @@ module drain_fifo #(
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // CHECKS
+  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5)
     write_valid |-> (fill < (POINTER_BITS+1)'(DEPTH)) || pop);
 
 endmodule

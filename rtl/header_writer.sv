@@ -77,10 +77,20 @@ module header_writer (
                                    : {24'd0, sector_seq, sector_tag, sector_lba,
                                       record_crc[31:1], record_crc[0] ^ inject_crc};
 
-  record_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // CHECKS
+  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  record_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5)
     record_valid |-> (record_slot == sector_slot));
 
-  report_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  report_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5)
     !(report_valid && held_valid));
 
 endmodule

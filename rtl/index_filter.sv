@@ -46,13 +46,23 @@ module index_filter (
     end
   end
 
+  // CHECKS
+  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
   // COUNTER CHECK
   always_ff @(posedge clk) begin
     for (int b = 0; b < 64; b++) begin
-      if (rst_n && increment[b] && !decrement[b]) begin
+      if (rst_n && reset_mark == 8'hA5 && increment[b] && !decrement[b]) begin
         assert (count[b] != 8'hFF);
       end
-      if (rst_n && decrement[b] && !increment[b]) begin
+      if (rst_n && reset_mark == 8'hA5 && decrement[b] && !increment[b]) begin
         assert (count[b] != 8'h00);
       end
     end

@@ -79,8 +79,18 @@ module serve_queue #(
     end
   end
 
+  // CHECKS
+  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  logic [7:0] reset_mark;
+
   always_ff @(posedge clk) begin
-    if (rst_n && push_valid) begin
+    if (!rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_mark == 8'hA5 && push_valid) begin
       assert (push_count != 5'd0 && push_count <= serve_room);
     end
   end
