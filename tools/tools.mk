@@ -11,9 +11,10 @@ synthesize = PLATFORM_DIR=$(abspath $(PRODUCT_PLATFORM)) SYNTH_AIM=$(SYNTH_AIM) 
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
 # PLACE AND ROUTE
-# $(call orfs,LEVEL) runs the flow's make for one level; the stage targets follow.
+# $(call orfs,LEVEL[,CONFIG]) runs the flow's make for one level with flow/LEVEL/CONFIG.mk
+# (config.mk when not given); the stage targets follow.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)/orfs) \
+	DESIGN_CONFIG=$(abspath flow/$(1)/$(or $(2),config).mk) WORK_HOME=$(abspath build/$(1)/orfs) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # $(call pnr_script,SCRIPT,LOG) runs one Tcl script of the flow in the router's shell.
