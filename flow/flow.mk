@@ -19,7 +19,7 @@ SLOW_LIBS = $(foreach vt,LVT SLVT RVT,\
 	$(PRODUCT_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 SRAM_LIBS = $(PRODUCT_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PRODUCT_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: FORCE platform bank-synth bank-place bank-abstract top-synth top-place floorplan-check-bad top-floorplan-check \
+.PHONY: FORCE platform bank-synth bank-place bank-cts bank-grt bank-route bank-eco bank-final bank-abstract top-synth top-place floorplan-check-bad top-floorplan-check \
 	ci-bank-place ci-equivalence ci-floorplan ci-top-synth
 
 # PRODUCT PLATFORM
@@ -48,7 +48,7 @@ $$($(1)_NETLIST): build/$(1)/synth.stamp | $$(PRODUCT_PLATFORM)/config.mk
 	cat build/$(1)/synth/flavours.rpt
 
 build/$(1)/place.stamp: $$($(1)_NETLIST) $(5) FORCE
-	@$$(STAMP) $$@ $$($(1)_NETLIST) $(5) constraints/$(1).sdc $$(wildcard flow/$(1)/*) $$(FLOW_HOOKS) \
+	@$$(STAMP) $$@ $$($(1)_NETLIST) $(5) constraints/$(1).sdc $$(filter-out %/backend.mk,$$(wildcard flow/$(1)/*)) $$(FLOW_HOOKS) \
 		-- $$(FLOW_DONT_USE) $$(TOOL_THREADS)
 
 build/$(1)/3_place.odb: build/$(1)/place.stamp $$(PRODUCT_PLATFORM)/config.mk
@@ -106,17 +106,126 @@ $(eval $(call level_flow,journal_bank,$(BANK_SOURCES),,rst_n,$(PRODUCT_PLATFORM)
 bank-synth: $(journal_bank_NETLIST)
 bank-place: build/journal_bank/3_place.odb build/journal_bank/3_3_place_gp_timing.rpt build/journal_bank/3_place_timing.rpt
 
-# The top reads the bank as a hardened block, from the views of its placed database.
-build/journal_bank/views/journal_bank.lib: build/journal_bank/3_place.odb
-	rm -rf build/journal_bank/views
-	mkdir -p build/journal_bank/views
-	STAGE_DB=$< STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(PRODUCT_PLATFORM)/lib/NLDM/fakeram_256x128.lib" \
-		PLATFORM_DIR=$(PRODUCT_PLATFORM) SIGNOFF_MODE=func TIMING_VIEW=1 VIEW_DIR=build/journal_bank/views \
-		$(call pnr_script,flow/write_abstract.tcl,build/journal_bank/views/abstract.log)
+# The top reads the bank as a hardened block, from the views of its routed database.
+bank-abstract: build/journal_bank/views/journal_bank.lib build/journal_bank/views/journal_bank.lef
 
-build/journal_bank/views/journal_bank.lef: build/journal_bank/views/journal_bank.lib
+# BANK BACK END
+# Each stage starts from the database that the stage before saved, and is redone only when the
+# content of its own inputs changes. The flow's results folder keeps the stage databases that
+# the next stage reads.
+BANK = build/journal_bank
+BANK_BACKEND = flow/journal_bank/backend.mk tools/bank_backend.mk
+BANK_SRAM_LIB = $(PRODUCT_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+bank_backend = $(call orfs,journal_bank,backend)
+BANK_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/journal_bank/backend.mk)
+BANK_SEED = $(shell sed -n 's/^export OR_SEED = //p' flow/journal_bank/backend.mk)
 
-bank-abstract: build/journal_bank/views/journal_bank.lib
+# $(call bank_save,STAGE) copies a stage's database and constraints out of the flow's results and
+# writes its DEF. $(call bank_restore,STAGE) puts them back for the next stage, since a new
+# placement empties the results.
+bank_save = cp $(journal_bank_RESULTS)/$(1).odb $(journal_bank_RESULTS)/$(1).sdc $(BANK)/ && \
+	STAGE_DB=$(BANK)/$(1).odb STAGE_DEF=$(BANK)/$(1).def \
+		$(call pnr_script,flow/export_stage.tcl,$(BANK)/$(1).def.log)
+bank_restore = mkdir -p $(journal_bank_RESULTS) && cp $(BANK)/$(1).odb $(BANK)/$(1).sdc $(journal_bank_RESULTS)/
+
+# $(call bank_report,STAGE,PARASITICS)
+bank_report = STAGE_DB=$(BANK)/$(1).odb STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(BANK_SRAM_LIB)" STAGE_CORNERS="slow fast" \
+	STAGE_PARASITICS=$(2) STAGE_GUIDES=$(journal_bank_RESULTS)/route.guide STAGE_REPORT=$(BANK)/$(1)_timing.rpt \
+	PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=bank \
+	$(call pnr_script,flow/stage_report.tcl,$(BANK)/$(1)_timing.log); head -4 $(BANK)/$(1)_timing.rpt
+
+# $(call bank_stage,LOG,TARGETS) runs stages of the flow and shows the errors of a failed one.
+bank_stage = $(bank_backend) $(2) > $(BANK)/$(1).log 2>&1 || { grep -E "Error|ERROR" $(BANK)/$(1).log | tail -5; exit 1; }
+
+# clock tree
+$(BANK)/cts.stamp: $(BANK)/3_place.odb FORCE
+	@$(STAMP) $@ $(BANK)/3_place.odb $(BANK_BACKEND) flow/clock_tree.tcl -- $(TOOL_THREADS)
+
+$(BANK)/4_cts.odb: $(BANK)/cts.stamp
+	rm -f $(BANK)/4_cts.*
+	mkdir -p $(journal_bank_RESULTS)
+	cp $(BANK)/3_place.odb $(journal_bank_RESULTS)/
+	cp constraints/journal_bank.sdc $(journal_bank_RESULTS)/3_place.sdc
+	$(call bank_stage,cts,do-cts)
+	$(call bank_save,4_cts)
+	$(call bank_report,4_cts,placement)
+
+# global route, judged before the detailed route
+$(BANK)/grt.stamp: $(BANK)/4_cts.odb FORCE
+	@$(STAMP) $@ $(BANK)/4_cts.odb $(BANK_BACKEND) $(PRODUCT_PLATFORM)/fastroute.tcl flow/padding.tcl -- $(TOOL_THREADS)
+
+$(BANK)/5_1_grt.odb: $(BANK)/grt.stamp
+	rm -f $(BANK)/5_1_grt.*
+	$(call bank_restore,4_cts)
+	$(call bank_stage,grt,do-grt)
+	$(call bank_save,5_1_grt)
+	$(call bank_report,5_1_grt,global_route)
+	grep -E "GRT-9010|GRT-9011" $(BANK)/grt.log | tail -2
+
+# detailed route and filler cells
+$(BANK)/route.stamp: $(BANK)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(BANK)/5_1_grt.odb $(BANK_BACKEND) tools/clock_layers.tcl -- $(TOOL_THREADS)
+
+$(BANK)/5_route.odb: $(BANK)/route.stamp
+	rm -f $(BANK)/5_route.*
+	$(call bank_restore,5_1_grt)
+	$(call bank_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call bank_save,5_route)
+	$(call bank_report,5_route,extracted)
+
+# ECO on the routed database: hold and setup on extracted wires, against the routed tree
+$(BANK)/eco.stamp: $(BANK)/5_route.odb FORCE
+	@$(STAMP) $@ $(BANK)/5_route.odb $(BANK_BACKEND) constraints/journal_bank.sdc tools/route_eco.tcl flow/open_corners.tcl \
+		-- $(FLOW_DONT_USE) $(TOOL_THREADS)
+
+$(BANK)/5_4_eco.odb: $(BANK)/eco.stamp
+	rm -f $(BANK)/5_4_eco.*
+	STAGE_DB=$(BANK)/5_route.odb STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(BANK_SRAM_LIB)" \
+		STAGE_CORNERS="slow fast" PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=bank \
+		PRODUCT_PADDING_TCL=$(PRODUCT_PLATFORM)/product/padding.tcl ECO_DONT_USE="$(FLOW_DONT_USE)" \
+		HOLD_SLACK_MARGIN=$(BANK_HOLD_MARGIN) OR_SEED=$(BANK_SEED) \
+		ECO_DB=$(BANK)/5_4_eco.odb.new ECO_SDC=$(BANK)/5_4_eco.sdc \
+		$(call pnr_script,tools/route_eco.tcl,$(BANK)/eco.log)
+	mv $(BANK)/5_4_eco.odb.new $(BANK)/5_4_eco.odb
+	STAGE_DB=$(BANK)/5_4_eco.odb STAGE_DEF=$(BANK)/5_4_eco.def $(call pnr_script,flow/export_stage.tcl,$(BANK)/5_4_eco.def.log)
+	$(call bank_report,5_4_eco,extracted)
+
+# final database, DEF and GDS
+$(BANK)/final.stamp: $(BANK)/5_4_eco.odb FORCE
+	@$(STAMP) $@ $(BANK)/5_4_eco.odb $(BANK_BACKEND) -- $(TOOL_THREADS)
+
+$(BANK)/6_final.odb: $(BANK)/final.stamp
+	rm -f $(BANK)/6_*
+	mkdir -p $(journal_bank_RESULTS)
+	cp $(BANK)/5_4_eco.odb $(journal_bank_RESULTS)/5_route.odb
+	cp $(BANK)/5_4_eco.sdc $(journal_bank_RESULTS)/5_route.sdc
+	$(call bank_stage,final,do-finish do-gds)
+	cp $(journal_bank_RESULTS)/6_final.odb $(journal_bank_RESULTS)/6_final.def $(journal_bank_RESULTS)/6_final.gds $(BANK)/
+	$(call bank_report,6_final,extracted)
+
+$(BANK)/6_final.def $(BANK)/6_final.gds: $(BANK)/6_final.odb
+
+# Hand-off views, each corner in a session of its own: with several corners loaded, every view
+# would get the slow clock-to-output. The top's flow reads the slow view as journal_bank.lib.
+BANK_VIEW_CORNERS = slow typical fast
+
+$(BANK)/views/journal_bank_slow.lib: $(BANK)/6_final.odb constraints/journal_bank.sdc flow/write_views.tcl flow/open_corners.tcl
+	rm -rf $(BANK)/views
+	mkdir -p $(BANK)/views
+	for corner in $(BANK_VIEW_CORNERS); do \
+		STAGE_DB=$(BANK)/6_final.odb STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(BANK_SRAM_LIB)" \
+			STAGE_CORNERS=$$corner PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=bank SIGNOFF_MODE=func TIMING_VIEW=1 \
+			VIEW_DIR=$(BANK)/views $(call pnr_script,flow/write_views.tcl,$(BANK)/views/$$corner.log) || exit 1; \
+	done
+	cp $(BANK)/views/journal_bank_slow.lib $(BANK)/views/journal_bank.lib
+
+$(addprefix $(BANK)/views/journal_bank,_typical.lib _fast.lib .lib .lef): $(BANK)/views/journal_bank_slow.lib
+
+bank-cts: $(BANK)/4_cts.odb
+bank-grt: $(BANK)/5_1_grt.odb
+bank-route: $(BANK)/5_route.odb
+bank-eco: $(BANK)/5_4_eco.odb
+bank-final: $(BANK)/6_final.def $(BANK)/6_final.gds $(addprefix $(BANK)/views/journal_bank,_slow.lib _typical.lib _fast.lib .lef)
 
 # TOP
 BANK_VIEWS = build/journal_bank/views/journal_bank.lib build/journal_bank/views/journal_bank.lef

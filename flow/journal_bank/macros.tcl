@@ -2,10 +2,13 @@
 # The four SRAMs stand along the west edge, flush with its north end, as two pairs. Each pair
 # (one way, low and high half) faces a shared strip of wrapper registers: the west SRAM of a
 # pair is mirrored so that its pins, on the macro's west side in R0, face east into the strip.
+# The pairs stand back to back, 0.54 um apart: the SRAMs' M4 obstructions count as wide metal,
+# which needs 0.072 um of spacing, and a gap narrower than the halo takes no cells.
 
 set block [ord::get_db_block]
 set site 0.054
 set strip 9.72                        ;# wrapper register strip between the two SRAMs of a way
+set gap 0.54                          ;# between the pairs
 set grid 2.16                         ;# common step of rows (0.27) and M4 tracks (0.048)
 
 set rams {}
@@ -34,7 +37,7 @@ foreach {west east} $rams {
     place_macro -macro_name $west -location [list $x $y] -orientation MY -exact
     set x [snap_up [expr {$x + $width + $strip}] $site]
     place_macro -macro_name $east -location [list $x $y] -orientation R0 -exact
-    set x [snap_up [expr {$x + $width}] $site]
+    set x [snap_up [expr {$x + $width + $gap}] $site]
 }
 
 foreach name $rams {

@@ -22,7 +22,9 @@ set m6_spacing [expr {$reserved_period - $strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The rails in the register strips between two SRAMs end at the macros' halos and are fed from
+# the M5 straps inside the strip alone, so the M5 pitch sets the bank's worst drop there.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $m6_spacing \
     -pitch $m6_pitch -offset $m6_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
