@@ -26,7 +26,7 @@ ci-function-top:
 ci-function-bank:
 	$(SIGNOFF) run signoff/journal_bank.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-journal_bank
 
-CI_FUNCTION_CHECKS = lock,design,bench
+CI_FUNCTION_CHECKS = lock,design,bench,mutants
 
 ci-early-bank: build/journal_bank/3_place.def
 	$(SIGNOFF) run signoff/journal_bank.toml --early build/journal_bank/3_place.def -j $(SIGNOFF_CORES)
@@ -75,6 +75,7 @@ ci-xcheck:
 # OWN CHECKS
 # They read the final databases by default; CI points them at the placed bank.
 BANK_DB ?= build/journal_bank/6_final.odb
+RULES_PLACED ?= 0
 TOP_DB ?= build/journal/6_final.odb
 CHECK_ENV = PLATFORM_DIR=$(PRODUCT_PLATFORM) TOP_DB=$(TOP_DB) BANK_DB=$(BANK_DB)
 
@@ -83,12 +84,12 @@ CHECK_ENV = PLATFORM_DIR=$(PRODUCT_PLATFORM) TOP_DB=$(TOP_DB) BANK_DB=$(BANK_DB)
 
 check-rules-bank:
 	mkdir -p build/checks
-	STAGE_DB=$(BANK_DB) $(CHECK_ENV) $(PNR_BATCH) scripts/check_rules.tcl | tee build/checks/rules_bank.rpt
+	STAGE_DB=$(BANK_DB) RULES_PLACED=$(RULES_PLACED) $(CHECK_ENV) $(PNR_BATCH) scripts/check_rules.tcl | tee build/checks/rules_bank.rpt
 	tail -1 build/checks/rules_bank.rpt | grep -qx PASS
 
 check-rules-top:
 	mkdir -p build/checks
-	STAGE_DB=$(TOP_DB) $(CHECK_ENV) $(PNR_BATCH) scripts/check_rules.tcl | tee build/checks/rules_top.rpt
+	STAGE_DB=$(TOP_DB) RULES_PLACED=$(RULES_PLACED) $(CHECK_ENV) $(PNR_BATCH) scripts/check_rules.tcl | tee build/checks/rules_top.rpt
 	tail -1 build/checks/rules_top.rpt | grep -qx PASS
 
 check-slvt:
@@ -132,8 +133,25 @@ checks-bad:
 
 # The landing check runs the own checks on the placed bank.
 ci-checks: build/journal_bank/3_place.odb
-	$(MAKE) --no-print-directory check-rules-bank checks-bad BANK_DB=build/journal_bank/3_place.odb
+	$(MAKE) --no-print-directory check-rules-bank checks-bad BANK_DB=build/journal_bank/3_place.odb RULES_PLACED=1
 	tclsh scripts/check_slvt.tcl build/journal_bank/3_place.def
 
 ci-scan-bank: build/journal_bank/3_place.odb
 	$(MAKE) --no-print-directory check-scan-bank BANK_DB=build/journal_bank/3_place.odb
+
+# LAYOUT PICTURES
+# doc/figures/*.png are made here from the final DEFs and committed with the README.
+PICTURE_LEFS = $(PRODUCT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PRODUCT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PRODUCT_PLATFORM)/lef/fakeram_256x128.lef $(PRODUCT_PLATFORM)/lef/fakeram_256x64.lef
+
+doc/figures/journal_bank.png: build/journal_bank/6_final.def scripts/layout_picture.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash scripts/layout_picture.tcl > build/picture_journal_bank.log 2>&1
+
+doc/figures/journal.png: build/journal/6_final.def build/journal_bank/views/journal_bank.lef scripts/layout_picture.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS) build/journal_bank/views/journal_bank.lef" PICTURE_DEF=$< PICTURE_PNG=$@ \
+		PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash scripts/layout_picture.tcl > build/picture_journal.log 2>&1
+
+pictures: doc/figures/journal_bank.png doc/figures/journal.png

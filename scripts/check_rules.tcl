@@ -107,7 +107,8 @@ foreach port [$block getBTerms] {
                 set next [output_net $inst]
             } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
                 incr reached
-                if {[$master isBlock]} {
+                # An SRAM's clock pin is a sink, while a partition's trunk goes on inside it.
+                if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
                     set trunk 1
                 }
             } elseif {[is_repeater $master]} {
@@ -135,19 +136,73 @@ if {![llength $clock_nets]} {
 }
 
 set clock_layers $product_clock_layers($level)
-set lowest [[$tech findLayer [lindex $clock_layers 0]] getRoutingLevel]
+set lowest_layer [$tech findLayer [lindex $clock_layers 0]]
+set lowest [$lowest_layer getRoutingLevel]
+
+# PIN ACCESS
+# Buffer pins sit on M1, so every trunk net leaves short pieces on the lower layers where its
+# via stack lands on a pin and steps onto a trunk track. Such a piece is not counted when it is
+# no longer than the longest buffer pin finger plus one trunk pitch and lies wholly within that
+# distance of a pin of its own net. Longer runs, and pieces away from the pins, still count.
+set pin_extent 0
+foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![is_repeater $master]} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set along [expr {[[$box getTechLayer] getDirection] eq "VERTICAL" ? [$box getDY] : [$box getDX]}]
+                set pin_extent [expr {max($pin_extent, $along)}]
+            }
+        }
+    }
+}
+set access [expr {$pin_extent + [$lowest_layer getPitch]}]
+
+proc pin_windows {net reach} {
+    set windows {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    return $windows
+}
+
+proc inside_any {windows x0 y0 x1 y1} {
+    foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$x0 >= $wx0 && $y0 >= $wy0 && $x1 <= $wx1 && $y1 <= $wy1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set low_wires 0
 set low_length 0
 set low_nets 0
+set access_wires 0
+set access_length 0
+set low_examples {}
 foreach net $trunk_nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set windows [pin_windows $net $access]
     set count 0
     foreach segment [wire_segments $wire] {
         lassign $segment layer x0 y0 x1 y1
-        if {[[$tech findLayer $layer] getRoutingLevel] < $lowest} {
-            incr count
-            incr low_length [expr {max($x1 - $x0, $y1 - $y0)}]
+        if {[[$tech findLayer $layer] getRoutingLevel] >= $lowest} continue
+        set length [expr {max($x1 - $x0, $y1 - $y0)}]
+        if {$length <= $access && [inside_any $windows $x0 $y0 $x1 $y1]} {
+            incr access_wires
+            incr access_length $length
+            continue
+        }
+        incr count
+        incr low_length $length
+        if {[llength $low_examples] < 5} {
+            lappend low_examples "[$net getName] $layer [microns $length] um at [microns $x0] [microns $y0]"
         }
     }
     if {$count} {
@@ -247,6 +302,7 @@ proc covers_line {low high residue step} {
 }
 
 set reserved_signal 0
+set reserved_checked 0
 set reserved_supply 0
 set reserved_text {}
 foreach layer_name [array names product_reserved] {
@@ -275,6 +331,9 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         foreach segment [wire_segments $wire] {
+            if {[info exists reserved([lindex $segment 0])]} {
+                incr reserved_checked
+            }
             incr reserved_signal [on_reserved {*}$segment]
         }
     }
@@ -289,17 +348,32 @@ foreach net [$block getNets] {
 set reserved_total [expr {$reserved_signal + $reserved_supply}]
 
 # REPORT
+# A placed database has no wires, so only the padding is judged there, and only when asked for.
+set placed_only [expr {[info exists ::env(RULES_PLACED)] && $::env(RULES_PLACED)}]
 if {!$routed} {
     puts "no wires read: no net of the database is routed"
+    if {!$placed_only} {
+        puts "(a) and (c) cannot be judged without wires"
+        puts FAIL
+        exit 1
+    }
+    puts "(a) and (c) not judged: placed database"
 }
 puts "(a) clock trunk wires below [lindex $clock_layers 0]: $low_wires\
     ([microns $low_length] um on $low_nets of [llength $trunk_nets] trunk nets, $sinks clock pins)"
+foreach example $low_examples {
+    puts "    $example"
+}
+puts "    pin access not counted: $access_wires pieces, [microns $access_length] um\
+    (up to [microns $access] um within [microns $access] um of a net pin:\
+    [microns $pin_extent] um buffer pin finger + [microns [$lowest_layer getPitch]] um [$lowest_layer getName] pitch)"
 puts "(b) cells missing their padding: $unpadded of $padded_cells padded cells\
     ($product_padding_sites site each side)"
 foreach example $examples {
     puts "    $example"
 }
-puts "(c) wires on reserved tracks: $reserved_total ($reserved_signal routed, $reserved_supply supply;\
+puts "(c) wires on reserved tracks: $reserved_total ($reserved_signal of $reserved_checked routed pieces on\
+    [join [lsort [array names reserved]] /] over $routed routed nets, $reserved_supply supply;\
     [join $reserved_text {, }])"
 if {$low_wires || $unpadded || $reserved_total} {
     puts FAIL

@@ -8,9 +8,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 proc add_segment {net layer x0 y0 x1 y1} {
-    set wire [odb::dbWire_create $net]
+    set wire [$net getWire]
     set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
+    if {$wire eq "NULL"} {
+        $encoder begin [odb::dbWire_create $net]
+    } else {
+        $encoder append $wire
+    }
     $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
     $encoder addPoint $x0 $y0
     $encoder addPoint $x1 $y1
