@@ -16,15 +16,15 @@ RTL assertions armed by the reset mark, gave SIGNOFF PASS. Its figures are recor
     PASS  mutants      2 of 2 items passed
     SIGNOFF PASS journal_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-================  ======================  ======================
+================  =======================  ===========================
 Figure            R03 (timing and layout)  R04 (whole run)
-================  ======================  ======================
-Setup slack, SS   +117.8 ps               +117.8 ps
-Hold slack, FF    +9.5 ps                 +9.5 ps
-gatesim           24 items, failed        24 of 24
-coverage          crashed run             lines and branches over 90%
-Power             29.8 mW                 29.8 mW
-================  ======================  ======================
+================  =======================  ===========================
+Setup slack, SS   +117.8 ps                +117.8 ps
+Hold slack, FF    +9.5 ps                  +9.5 ps
+gatesim           24 items, failed         24 of 24
+coverage          crashed run              lines and branches over 90%
+Power             29.8 mW                  29.8 mW
+================  =======================  ===========================
 
 The power and the drop rest on the SRAMs' typical-only view and the 4 mW stated for each macro,
 so they are estimates. The sign-off command does not judge the product rules: the project's
