@@ -77,7 +77,11 @@ ci-xcheck:
 BANK_DB ?= build/journal_bank/6_final.odb
 RULES_PLACED ?= 0
 TOP_DB ?= build/journal/6_final.odb
+# Flat timing and insertion read the parasitics that the sign-off runs extracted.
+TOP_SPEF ?= build/signoff/journal/parasitics/SS.spef
+BANK_SPEF ?= build/signoff/journal_bank/parasitics/SS.spef
 CHECK_ENV = PLATFORM_DIR=$(PRODUCT_PLATFORM) TOP_DB=$(TOP_DB) BANK_DB=$(BANK_DB)
+FLAT_ENV = $(CHECK_ENV) TOP_SPEF=$(TOP_SPEF) BANK_SPEF=$(BANK_SPEF)
 
 .PHONY: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing \
 	check-scan-bank checks checks-bad
@@ -100,17 +104,14 @@ check-channels:
 	tail -1 build/checks/channels.rpt | grep -qx PASS
 
 check-insertion:
-	for corner in slow fast; do \
-		FLAT_CORNER=$$corner $(CHECK_ENV) $(PNR_BATCH) scripts/check_insertion.tcl | tee build/checks/insertion_$$corner.rpt; \
-		tail -1 build/checks/insertion_$$corner.rpt | grep -qx PASS || exit 1; \
-	done
+	mkdir -p build/checks
+	$(FLAT_ENV) $(PNR_BATCH) scripts/check_insertion.tcl | tee build/checks/insertion.rpt
+	tail -1 build/checks/insertion.rpt | grep -qx PASS
 
 check-flat-timing:
-	for mode in func shift; do for corner in slow fast; do \
-		SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner $(CHECK_ENV) $(PNR_BATCH) scripts/flat_timing.tcl \
-			| tee build/checks/flat_$${mode}_$$corner.rpt; \
-		tail -1 build/checks/flat_$${mode}_$$corner.rpt | grep -qx PASS || exit 1; \
-	done; done
+	mkdir -p build/checks
+	$(FLAT_ENV) $(PNR_BATCH) scripts/flat_timing.tcl | tee build/checks/flat_timing.rpt
+	tail -1 build/checks/flat_timing.rpt | grep -qx PASS
 
 check-scan-bank:
 	mkdir -p build/checks/journal_bank

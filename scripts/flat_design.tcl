@@ -115,6 +115,8 @@ proc load_flat {corner} {
     with_output_to_variable annotation {report_parasitic_annotation}
     regexp {Found (\d+) unannotated drivers} $annotation -> ::flat_unannotated
 
+    # Port budgets count from the tree's mean arrival, as in sign-off, whenever clocks are propagated.
+    set ::clock_tree_built [expr {![info exists ::env(FLAT_PROPAGATED)] || $::env(FLAT_PROPAGATED)}]
     set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/journal.sdc"}]
     read_sdc $sdc
 }
