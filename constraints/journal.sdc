@@ -64,11 +64,11 @@ set answer [get_ports {rs_valid rs_id[*] rs_code[*] rs_lba[*] rs_count[*] rs_dat
 set_output_delay {*}$core -max 590 $answer
 set_output_delay {*}$core -min 0 $answer
 
-# scan, chains 0 to 46 on clk
+# scan, chains 0 to 62 on clk
 set scan_budget [expr {round(0.4 * $clk_period)}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 47} {incr chain} {
+for {set chain 0} {$chain < 63} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -88,12 +88,12 @@ set register_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]
 set_output_delay {*}$front -max 4000 $register_outputs
 set_output_delay {*}$front -min 0 $register_outputs
 
-# scan, chain 47 on clk_reg
+# scan, chain 63 on clk_reg
 set reg_scan_budget [expr {round(0.4 * $reg_period)}]
-set_input_delay {*}$front -max $reg_scan_budget [get_ports {scan_in[47]}]
-set_input_delay {*}$front -min 0 [get_ports {scan_in[47]}]
-set_output_delay {*}$front -max $reg_scan_budget [get_ports {scan_out[47]}]
-set_output_delay {*}$front -min 0 [get_ports {scan_out[47]}]
+set_input_delay {*}$front -max $reg_scan_budget [get_ports {scan_in[63]}]
+set_input_delay {*}$front -min 0 [get_ports {scan_in[63]}]
+set_output_delay {*}$front -max $reg_scan_budget [get_ports {scan_out[63]}]
+set_output_delay {*}$front -min 0 [get_ports {scan_out[63]}]
 
 # CROSSINGS
 # Both reset inputs are asynchronous and each passes a two-flop synchronizer in its own domain.

@@ -24,19 +24,20 @@ export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/journal/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/journal/macros.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_DIR)/flow/journal/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/journal/grid.tcl
+export TOP_M8_WIDTH = 0.2
 export SUPPLY_PIN_LAYER = M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/journal/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/padding.tcl

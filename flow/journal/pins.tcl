@@ -93,7 +93,14 @@ place_on [concat [ports_like rq_*] [ports_like rs_*]] [column_slots $column_low 
 # Clock in the middle of the north edge, the register port west of it, scan east of it.
 set middle [expr {($column_low + $column_high) / 2}]
 place_on [concat [ports_like reg_*] clk_reg rst_reg_n] [column_slots $column_low [expr {$middle - 2}]] north
-place_on {clk} [column_slots [expr {$middle - 1}] [expr {$middle + 1}]] north
+# The clock enters on M7, the trunk's upper layer, on the free M7 track nearest the middle.
+lassign $::product_reserved(M7) axis offset period pitch
+set track [expr {round(($middle - $offset) / $pitch)}]
+if {$track % 4 == 0} {
+    incr track
+}
+place_pin -pin_name clk -layer M7 -location [list [expr {$offset + $track * $pitch}] [expr {$north - $::pin_depth / 2}]] \
+    -pin_size [list 0.032 $::pin_depth]
 place_on [concat rst_n scan_en [ports_like scan_in*] [ports_like scan_out*]] \
     [column_slots [expr {$middle + 2}] $column_high] north
 

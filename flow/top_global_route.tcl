@@ -1,0 +1,48 @@
+source $::env(PRODUCT_PADDING_TCL)
+
+# Noise cures stay off: with them repair_design sharpened the edges of some 10,000 nets into
+# and over the banks with 12,000 buffers, which no limit asks for and which overflowed the arms.
+set_signoff_parts -noise_cures 0
+
+# The platform keeps a quarter of every layer back for the detailed router. At the top a few
+# dozen gcell edges stay one track over that where the banks' buses pass the SRAMs and the
+# arms, all with free tracks, while the router's own estimate of what it can fill peaks at
+# 104% there. On M2 to M7 a fifth is kept back instead.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+
+# CLOCK TRUNK LAYERS
+# The global router keeps trunk nets on M6 and M7, and the detailed router is held to them too,
+# or it drops short trunk pieces onto M4 and M5. A trunk net is the port's net, or one that
+# drives a buffer or inverter, or one that reaches a bank's clock pin.
+set trunk {}
+set front {}
+foreach port {clk clk_reg} {
+    lappend front [[[ord::get_db_block] findBTerm $port] getNet]
+}
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        set is_trunk [expr {[llength [$net getBTerms]] > 0}]
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set master [[$sink getInst] getMaster]
+            set name [$master getName]
+            if {[$master isBlock]} {
+                if {![string match fakeram* $name]} {
+                    set is_trunk 1
+                }
+            } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+                set is_trunk 1
+                lappend next [[[$sink getInst] getFirstOutput] getNet]
+            } elseif {[string match ICG* $name] && [[$sink getMTerm] getName] eq "CLK"} {
+                lappend next [[[$sink getInst] findITerm GCLK] getNet]
+            }
+        }
+        if {$is_trunk} {
+            lappend trunk [$net getName]
+        }
+    }
+    set front $next
+}
+set_net_routing -layers M6-M7 $trunk
+puts "clock trunk: [llength $trunk] nets held to M6 and M7"

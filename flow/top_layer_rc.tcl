@@ -1,0 +1,5 @@
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final
+# report. The resistances are the extraction rules', the capacitance is M7's, since no signal
+# uses these layers.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
