@@ -1,18 +1,16 @@
 Runs
-====
+===  ============  ================  ==========  ========  =========  ========  =====  ==========  ======================
+Run  Level         Stage reached     WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
+===  ============  ================  ==========  ========  =========  ========  =====  ==========  ======================
+R01  journal_bank  global placement  -90.5       -202.6    14.2       0.0995    n/a    1,447       r01_bank_placement.rst
+R01  journal_bank  placement         0 (+51.0)   0         13.8       n/a       n/a    1,450       r01_bank_placement.rst
+R02  journal       global placement  0 (+21.2)   0         22.8       0.099     n/a    n/a         r02_top_placement.rst
+R02  journal       placement         0 (+27.0)   0         22.8       n/a       n/a    6,462       r02_top_placement.rst
+R03  journal_bank  global route      0 (+69.1)   0         10.2       0         n/a    1,566       r03_bank_backend.rst
+R03  journal_bank  final             0 (+115.8)  0         10.0       n/a       0      1,566       r03_bank_backend.rst
+R05  journal       global route      -2.1        -10.7     10.1       51        n/a    6,980       r05_top_backend.rst
+R05  journal       final             0 (+26.3)   0         9.4        n/a       0      6,985       r05_top_backend.rst
+R06  journal       sign-off          0 (+26.3)   0         9.4        n/a       1,790  6,985       r06_top_signoff.rst
+===  ============  ================  ==========  ========  =========  ========  =====  ==========  ======================
 
-Every figure is at SS in mode ``func`` with 5% derates and 35/8 ps of uncertainty; hold after the
-clock tree is at FF. Placement figures use placement parasitics and ideal clocks. A positive worst
-slack is given in brackets after a WNS of 0. Area is standard cells only, without the SRAMs and
-the banks.
-
-===  ============  ================  ==========  ========  =========  ========  ===  ==========  ======================
-Run  Level         Stage reached     WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  ============  ================  ==========  ========  =========  ========  ===  ==========  ======================
-R01  journal_bank  global placement  -90.5       -202.6    14.2       0.0995    n/a  1,447       r01_bank_placement.rst
-R01  journal_bank  placement         0 (+51.0)   0         13.8       n/a       n/a  1,450       r01_bank_placement.rst
-R02  journal       global placement  0 (+21.2)   0         22.8       0.099     n/a  n/a         r02_top_placement.rst
-R02  journal       placement         0 (+27.0)   0         22.8       n/a       n/a  6,462       r02_top_placement.rst
-R03  journal_bank  global route      0 (+69.1)   0         10.2       0         n/a  1,566       r03_bank_backend.rst
-R03  journal_bank  final             0 (+115.8)  0         10.0       n/a       0    1,566       r03_bank_backend.rst
-===  ============  ================  ==========  ========  =========  ========  ===  ==========  ======================
+The DRC count of R06 is the sign-off deck's markers in rules that stock blocks do not break.

@@ -61,13 +61,18 @@ reason = "each reset input passes a two-stage reset synchronizer in its own cloc
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.request_level", "u_bridge.ack_level", "u_bridge.core_irq", "u_core_reset.*"]
+from = ["u_bridge.request_level", "u_bridge.ack_level", "u_registers.core_irq", "u_core_reset.*"]
 reason = "level handshake of the register bridge and the core reset copy, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.hold_write", "u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.rdata_hold"]
 reason = "held request and read data, stable while the synchronized request or acknowledge level that qualifies them moves"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has a field above bit 9, while the register port keeps its 32-bit width"
 
 [[inserted]]
 hold = { scan_en = 0 }
