@@ -26,7 +26,7 @@ ci-function-top:
 ci-function-bank:
 	$(SIGNOFF) run signoff/journal_bank.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-journal_bank
 
-CI_FUNCTION_CHECKS = lock,design,bench,mutants
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 ci-early-bank: build/journal_bank/3_place.def
 	$(SIGNOFF) run signoff/journal_bank.toml --early build/journal_bank/3_place.def -j $(SIGNOFF_CORES)
