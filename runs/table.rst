@@ -1,7 +1,7 @@
 Runs
-===  ============  ================  ==========  ========  =========  ========  =====  ==========  ======================
+===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 Run  Level         Stage reached     WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
-===  ============  ================  ==========  ========  =========  ========  =====  ==========  ======================
+===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 R01  journal_bank  global placement  -90.5       -202.6    14.2       0.0995    n/a    1,447       r01_bank_placement.rst
 R01  journal_bank  placement         0 (+51.0)   0         13.8       n/a       n/a    1,450       r01_bank_placement.rst
 R02  journal       global placement  0 (+21.2)   0         22.8       0.099     n/a    n/a         r02_top_placement.rst
@@ -11,6 +11,8 @@ R03  journal_bank  final             0 (+115.8)  0         10.0       n/a       
 R05  journal       global route      -2.1        -10.7     10.1       51        n/a    6,980       r05_top_backend.rst
 R05  journal       final             0 (+26.3)   0         9.4        n/a       0      6,985       r05_top_backend.rst
 R06  journal       sign-off          0 (+26.3)   0         9.4        n/a       1,790  6,985       r06_top_signoff.rst
-===  ============  ================  ==========  ========  =========  ========  =====  ==========  ======================
+R07  journal       route (failed)    n/a         n/a       n/a        n/a       159    n/a         r07_top_drop_attempt.rst
+===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 
-The DRC count of R06 is the sign-off deck's markers in rules that stock blocks do not break.
+The DRC count of R06 is the sign-off deck's markers in rules that stock blocks do not break;
+that of R07 is the router's own markers.
