@@ -120,7 +120,7 @@ check-scan-bank:
 	python3 scripts/scan_shift.py --top journal_bank --netlist build/checks/journal_bank/netlist.v \
 		--chains build/journal_bank/flow.log --model rtl/models/fakeram_256x128.sv --build build/checks/scan_bank
 
-checks: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing check-scan-bank
+checks: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing check-scan-bank check-scan-top
 
 # Each own check must fail on its bad input; these targets pass only when it does.
 checks-bad:
@@ -191,3 +191,15 @@ signoff-top: top-final
 
 signoff:
 	scripts/run_steps.sh signoff-bank signoff-top checks handoff
+
+# Scan shift through every chain of the top, with the routed bank netlist under each copy.
+check-scan-top:
+	mkdir -p build/checks/journal build/checks/journal_bank
+	STAGE_DB=$(BANK_DB) VIEW_DIR=build/checks/journal_bank $(CHECK_ENV) $(PNR_BATCH) scripts/level_views.tcl \
+		> build/checks/journal_bank/views.log 2>&1
+	STAGE_DB=$(TOP_DB) VIEW_DIR=build/checks/journal $(CHECK_ENV) $(PNR_BATCH) scripts/level_views.tcl \
+		> build/checks/journal/views.log 2>&1
+	python3 scripts/scan_shift.py --top journal --netlist build/checks/journal_bank/netlist.v \
+		--netlist build/checks/journal/netlist.v --chains build/journal_bank/flow.log@0,8,16,24 \
+		--chains build/journal/flow.log --model rtl/models/fakeram_256x128.sv --model rtl/models/fakeram_256x64.sv \
+		--build build/checks/scan_top

@@ -549,8 +549,12 @@ Floorplan
   the west and east edges. The arms
   are logic regions, not plain channels (DR-9). The west arm holds the
   ingress registers, skid and write-bus registers. The east arm holds the
-  drain FIFO, CRC compare and drain port registers. No plain channel is
-  wider than 12 um.
+  CRC compare and the drain port registers. No plain channel is wider
+  than 12 um.
+* The drain FIFO, its read mux and ``dr_data`` are kept in the column by a
+  placement region, not in the east arm as the architecture plan has it.
+  With the FIFO in the arm, 544 nets crossed the arm's 17 um mouth and
+  global routing overflowed there.
 * In the column, the header SRAM stands at the north end beside the
   register logic and the bridge, and the commit log at the south end
   beside the index and the read port. The drain and serve muxes sit at
