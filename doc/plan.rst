@@ -541,8 +541,8 @@ Floorplan
 * Die 345.6 x 216 um (an estimate from the synthesized areas), fixed at
   RTL freeze.
 * The banks sit in the quadrants as one hardened layout with its pins on
-  its east edge: ``u_bank0`` south-west R0, ``u_bank1`` south-east MY,
-  ``u_bank2`` north-west MX, ``u_bank3`` north-east R180. The pins face
+  its east edge: ``u_bank0`` north-west R0, ``u_bank1`` north-east MY,
+  ``u_bank2`` south-west MX, ``u_bank3`` south-east R180. The pins face
   the column in every orientation.
 * The banks are 124.9 x 99.36 um. The top owns a cross: a column 95.8 um
   wide from north to south, and two arms 17.12 um tall from the column to

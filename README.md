@@ -8,10 +8,12 @@ are checked against an index of open commands and are served from the ring, stal
 The top `journal` holds four hardened `journal_bank` partitions and 18 SRAMs, and is closed on
 ASAP7 at 850 MHz (SS, 0.63 V, 100 C) under the product's manufacturability rules.
 
-![Layout of the bank partition](doc/figures/journal_bank.png)
+![Layout of the top](doc/figures/journal.png)
 
-*The routed bank partition `journal_bank` (run R03), drawn by `scripts/layout_picture.tcl`
-(`make pictures`): four SRAMs on the west edge, pins on the east edge, signal routing hidden.*
+*The routed top `journal` (run R05), drawn by `scripts/layout_picture.tcl` (`make pictures`): the
+four bank copies in the quadrants, the column and arms of the top's own logic, the header SRAM and
+the commit log in the column, clock and signal routing of the top shown, supplies hidden. The
+routed bank is in `doc/figures/journal_bank.png` (run R03).*
 
 **Status: not signed off.** The bank partition has SIGNOFF PASS (run R04). The top does not:
 its static drop fed at the bump sites is 4.72% on VDD and 6.27% on VSS against 2.0%, its grid
