@@ -12,7 +12,7 @@ ASAP7 at 850 MHz (SS, 0.63 V, 100 C) under the product's manufacturability rules
 
 *The routed top `journal` (run R05), drawn by `scripts/layout_picture.tcl` (`make pictures`): the
 four bank copies in the quadrants, the column and arms of the top's own logic, the header SRAM and
-the commit log in the column, clock and signal routing of the top shown, supplies hidden. The
+the commit log in the column, clock routing shown, signal routing and supplies hidden. The
 routed bank is in `doc/figures/journal_bank.png` (run R03).*
 
 **Status: not signed off.** The bank partition has SIGNOFF PASS (run R04). The top does not:
