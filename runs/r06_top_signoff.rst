@@ -45,3 +45,19 @@ Power             146.5 mW         146.5 mW
 
 Power and drop rest on the SRAMs' typical-only views and the stated macro power, so they are
 estimates.
+
+The project's own checks on the routed databases of R03 and R05:
+
+============================  ===============================================  =======
+Check                         Figure                                           Verdict
+============================  ===============================================  =======
+flat timing, func and shift   setup +32.7 ps at SS, hold +6.4 ps at FF         PASS
+clock insertion, flat         530.7 ps at SS, 288.8 ps at FF (limit 600)       PASS
+SLVT share                    bank 0.2%, top 7.1% (limit 32%)                  PASS
+plain channels                0.16 um (limit 12)                               PASS
+rules report, top             0 trunk pieces, 0 unpadded, 0 on reserved        PASS
+rules report, bank            3 trunk pieces (0.879 um), 0, 0                  FAIL
+scan shift, bank              8 of 8 chains                                    PASS
+scan shift, top               64 of 64 chains, bank chains through the copies  PASS
+four-state reset check        control outputs known for 400 cycles             PASS
+============================  ===============================================  =======
