@@ -1,7 +1,8 @@
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
-TOOL_THREADS ?= 8
+# Every run uses four threads, since results repeat exactly only at a fixed count.
+override TOOL_THREADS := 4
 
 # SYNTHESIS
 # $(call synthesize,TOP,OUTPUT_DIR,SDC,BLACKBOXES,SOURCES,RESETS)
