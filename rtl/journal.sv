@@ -1,6 +1,6 @@
 // Atomic-write journal: ingress, ring, commit, drain, index and four bank partitions.
 module journal #(
-  parameter int INDEX_ENTRIES = 12
+  parameter int INDEX_ENTRIES = 20
 ) (
   input  logic         clk,
   input  logic         rst_n,
