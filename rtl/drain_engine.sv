@@ -59,15 +59,16 @@ module drain_engine #(
   output logic [6:0]    skip_slots,
 
   // index
-  output logic          ix_shrink_valid,
-  output logic [4:0]    ix_shrink_entry,
-  output logic [7:0]    ix_shrink_seq,
-  output logic          ix_done_valid,
-  output logic [4:0]    ix_done_entry,
-  output logic [7:0]    ix_done_seq,
-  output logic [47:0]   ix_done_lba,
-  output logic [6:0]    ix_done_count,
-  output logic          ix_done_discard,
+  output logic          ix_drain_end,            // the sector on the port ends its command
+  output logic [4:0]    ix_drain_entry,
+  output logic [7:0]    ix_drain_seq,
+  output logic [5:0]    ix_drain_first_block,
+  output logic [5:0]    ix_drain_last_block,
+  output logic          ix_discard_valid,
+  output logic [4:0]    ix_discard_entry,
+  output logic [7:0]    ix_discard_seq,
+  output logic [5:0]    ix_discard_first_block,
+  output logic [5:0]    ix_discard_last_block,
 
   output logic          ev_sector_drained,
   output logic          ev_drain_crc_error
@@ -251,8 +252,9 @@ module drain_engine #(
   logic        out_last_sector;
   logic [4:0]  out_entry;
   logic [7:0]  out_seq;
-  logic [6:0]  out_count;
-  logic [47:0] out_command_lba;
+  logic [11:0] out_first_sector_low;
+  logic [5:0]  out_first_block;
+  logic [5:0]  out_last_block;
   logic        data_clk;
 
   assign load     = fifo_valid & (~dr_valid | dr_ready) & ~port_token.skip
@@ -286,6 +288,9 @@ module drain_engine #(
     end
   end
 
+  // The index needs only the block range of the command, so twelve low bits give its first sector.
+  assign out_first_sector_low = port_token.lba[11:0] - {5'd0, port_token.count} + 12'd1;
+
   always_ff @(posedge clk) begin
     if (load) begin
       dr_tag          <= port_token.tag;
@@ -293,8 +298,8 @@ module drain_engine #(
       out_last_sector <= port_token.last;
       out_entry       <= port_token.entry;
       out_seq         <= port_token.seq;
-      out_count       <= port_token.count;
-      out_command_lba <= port_token.lba - {41'd0, port_token.count} + 48'd1;
+      out_first_block <= out_first_sector_low[11:6];
+      out_last_block  <= port_token.lba[11:6];
     end
   end
 
@@ -343,9 +348,11 @@ module drain_engine #(
   assign skip_valid      = skip_now;
   assign skip_slots      = port_token.span;
 
-  assign ix_shrink_valid = sent & ~out_last_sector;
-  assign ix_shrink_entry = out_entry;
-  assign ix_shrink_seq   = out_seq;
+  assign ix_drain_end         = out_last_sector;
+  assign ix_drain_entry       = out_entry;
+  assign ix_drain_seq         = out_seq;
+  assign ix_drain_first_block = out_first_block;
+  assign ix_drain_last_block  = out_last_block;
 
   // DISCARD DONE
   // A discarded command leaves the index as soon as ingress reports it. A command
@@ -355,14 +362,16 @@ module drain_engine #(
   logic        drain_done;
   logic        held_valid;
   logic        discard_store;
+  logic [11:0] discard_last_sector_low;
   logic [4:0]  held_entry;
   logic [7:0]  held_seq;
-  logic [47:0] held_lba;
-  logic [6:0]  held_count;
+  logic [5:0]  held_first_block;
+  logic [5:0]  held_last_block;
 
   assign drain_done    = sent & out_last_sector;
   assign discard_store = discard_valid & (drain_done | held_valid);
   assign discard_room  = ~(held_valid & discard_valid);
+  assign discard_last_sector_low = discard_lba[11:0] + {5'd0, discard_count} - 12'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -374,22 +383,23 @@ module drain_engine #(
 
   always_ff @(posedge clk) begin
     if (discard_store) begin
-      held_entry <= discard_entry;
-      held_seq   <= discard_seq;
-      held_lba   <= discard_lba;
-      held_count <= discard_count;
+      held_entry       <= discard_entry;
+      held_seq         <= discard_seq;
+      held_first_block <= discard_lba[11:6];
+      held_last_block  <= discard_last_sector_low[11:6];
     end
   end
 
   discard_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5)
     !(discard_valid && held_valid && drain_done));
 
-  assign ix_done_valid   = drain_done | held_valid | discard_valid;
-  assign ix_done_entry   = drain_done ? out_entry       : held_valid ? held_entry : discard_entry;
-  assign ix_done_seq     = drain_done ? out_seq         : held_valid ? held_seq   : discard_seq;
-  assign ix_done_lba     = drain_done ? out_command_lba : held_valid ? held_lba   : discard_lba;
-  assign ix_done_count   = drain_done ? out_count       : held_valid ? held_count : discard_count;
-  assign ix_done_discard = ~drain_done;
+  // The index applies the drain done when a last sector is sent and the discard
+  // done otherwise, so dr_ready selects between two updates prepared in advance.
+  assign ix_discard_valid       = held_valid | discard_valid;
+  assign ix_discard_entry       = held_valid ? held_entry       : discard_entry;
+  assign ix_discard_seq         = held_valid ? held_seq         : discard_seq;
+  assign ix_discard_first_block = held_valid ? held_first_block : discard_lba[11:6];
+  assign ix_discard_last_block  = held_valid ? held_last_block  : discard_last_sector_low[11:6];
 
   // Counters take the events a cycle late to keep dr_ready off their adders.
   always_ff @(posedge clk) begin

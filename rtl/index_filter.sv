@@ -6,9 +6,13 @@ module index_filter (
   input  logic       evict_valid,
   input  logic [5:0] evict_first_block,
   input  logic [5:0] evict_last_block,
-  input  logic       release_valid,
-  input  logic [5:0] release_first_block,
-  input  logic [5:0] release_last_block,
+  input  logic       drain_release_valid,
+  input  logic [5:0] drain_release_first_block,
+  input  logic [5:0] drain_release_last_block,
+  input  logic       discard_release_valid,
+  input  logic [5:0] discard_release_first_block,
+  input  logic [5:0] discard_release_last_block,
+  input  logic       release_drain,    // apply the drain release, else the discard one
 
   input  logic [5:0] query_first_block,
   input  logic [5:0] query_last_block,
@@ -20,28 +24,50 @@ module index_filter (
   logic [63:0][7:0] count;
   logic [63:0]      count_nonzero;
   logic [63:0]      increment;
+  logic [63:0]      drain_decrement;
+  logic [63:0]      discard_decrement;
   logic [63:0]      decrement;
+  logic [63:0][7:0] count_after_drain;
+  logic [63:0][7:0] count_after_discard;
+
+  function automatic logic [7:0] step(input logic [7:0] value, input logic up, input logic down);
+    if (up && !down) begin
+      return value + 8'd1;
+    end
+    if (down && !up) begin
+      return value - 8'd1;
+    end
+    return value;
+  endfunction
 
   // BLOCK DECODE
   always_comb begin
     for (int b = 0; b < 64; b++) begin
       increment[b] = evict_valid && (evict_first_block == b[5:0] || evict_last_block == b[5:0]);
-      decrement[b] = release_valid && (release_first_block == b[5:0] || release_last_block == b[5:0]);
+      drain_decrement[b] = drain_release_valid
+                         && (drain_release_first_block == b[5:0] || drain_release_last_block == b[5:0]);
+      discard_decrement[b] = discard_release_valid
+                           && (discard_release_first_block == b[5:0] || discard_release_last_block == b[5:0]);
+      decrement[b] = release_drain ? drain_decrement[b] : discard_decrement[b];
       count_nonzero[b] = |count[b];
     end
   end
 
   // COUNTERS
+  // Both releases are counted ahead and release_drain, which follows dr_ready, picks one at the flops.
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      count_after_drain[b] = step(count[b], increment[b], drain_decrement[b]);
+      count_after_discard[b] = step(count[b], increment[b], discard_decrement[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
       for (int b = 0; b < 64; b++) begin
-        if (increment[b] && !decrement[b]) begin
-          count[b] <= count[b] + 8'd1;
-        end else if (decrement[b] && !increment[b]) begin
-          count[b] <= count[b] - 8'd1;
-        end
+        count[b] <= release_drain ? count_after_drain[b] : count_after_discard[b];
       end
     end
   end

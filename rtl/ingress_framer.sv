@@ -83,7 +83,6 @@ module ingress_framer (
   logic       writes;
   logic [3:0] beat;
   logic [5:0] sector;
-  logic [6:0] count;
   logic       needs_slot;
   logic       final_beat;
   logic       early;
@@ -98,9 +97,9 @@ module ingress_framer (
   assign writes      = opens_good | (~expect_first & ~dropping);
   assign beat        = expect_first ? 4'd0 : beat_index;
   assign sector      = expect_first ? 6'd0 : sector_index;
-  assign count       = expect_first ? head_count : command_count;
   assign needs_slot  = writes & (beat == 4'd0);
-  assign final_beat  = writes & (beat == 4'd15) & ({1'b0, sector} == count - 7'd1);
+  // A first beat is never the sixteenth, so the last beat is found from the command registers alone.
+  assign final_beat  = writes & ~expect_first & (beat_index == 4'd15) & ({1'b0, sector_index} == command_count - 7'd1);
   assign early       = writes & head_last & ~final_beat;
   assign late        = final_beat & ~head_last;
   assign closes      = writes & (head_last | final_beat);

@@ -29,15 +29,17 @@ module journal_query #(
   input  logic           ix_commit_valid,
   input  logic [4:0]     ix_commit_entry,
   input  logic [7:0]     ix_commit_seq,
-  input  logic           ix_shrink_valid,
-  input  logic [4:0]     ix_shrink_entry,
-  input  logic [7:0]     ix_shrink_seq,
-  input  logic           ix_done_valid,
-  input  logic [4:0]     ix_done_entry,
-  input  logic [7:0]     ix_done_seq,
-  input  logic [47:0]    ix_done_lba,
-  input  logic [6:0]     ix_done_count,
-  input  logic           ix_done_discard,
+  input  logic           ix_sent,
+  input  logic           ix_drain_end,
+  input  logic [4:0]     ix_drain_entry,
+  input  logic [7:0]     ix_drain_seq,
+  input  logic [5:0]     ix_drain_first_block,
+  input  logic [5:0]     ix_drain_last_block,
+  input  logic           ix_discard_valid,
+  input  logic [4:0]     ix_discard_entry,
+  input  logic [7:0]     ix_discard_seq,
+  input  logic [5:0]     ix_discard_first_block,
+  input  logic [5:0]     ix_discard_last_block,
   input  logic [7:0]     ring_send_ptr,
 
   output logic           srv_hold_valid,
@@ -72,10 +74,12 @@ module journal_query #(
   localparam int SERVE_LIMIT = 24;
   localparam int HOLD_ITEMS = SERVE_LIMIT + 3;
 
-  // ring_send_ptr and ix_done_discard are not used. The valid bit of an entry
-  // clears in the cycle its last sector is sent, so every valid entry already
-  // lies between the send pointer and the head, and entries are taken in ring
-  // order. A discard releases the entry or the filter exactly as a done does.
+  localparam int QUERY_COPIES = (ENTRIES + 3) / 4;
+
+  // ring_send_ptr is not used. The valid bit of an entry clears in the cycle its
+  // last sector is sent, so every valid entry already lies between the send
+  // pointer and the head, and entries are taken in ring order. A discard releases
+  // the entry or the filter exactly as a done does.
 
   // ALLOCATION POINTER
   logic [4:0]               alloc_index;
@@ -104,33 +108,35 @@ module journal_query #(
 
   // ALLOC FIELDS
   logic [11:0]              alloc_last_sector_low;
+  logic [9:0]               alloc_end_low;
+  logic [7:0]               alloc_slot_base;
 
   assign alloc_last_sector_low = ix_alloc_lba[11:0] + {5'd0, ix_alloc_count} - 12'd1;
+  assign alloc_end_low = ix_alloc_lba[9:0] + {3'd0, ix_alloc_count};
+  assign alloc_slot_base = ix_alloc_slot - ix_alloc_lba[7:0];
 
   // UPDATE SELECTS
-  // Shrink and done pulse in the cycle a sector leaves the drain port, so their
-  // valid bits arrive late and only gate the last step of each update.
+  // ix_sent follows dr_ready, which arrives late. Shrink and done are prepared for
+  // the drain command and for the discard, and ix_sent only picks between them.
   logic [ENTRIES-1:0]       commit_select;
-  logic [ENTRIES-1:0]       shrink_pick;
-  logic [ENTRIES-1:0]       shrink_select;
-  logic [ENTRIES-1:0]       done_pick;
-  logic [ENTRIES-1:0]       done_select;
+  logic [ENTRIES-1:0]       drain_pick;
+  logic [ENTRIES-1:0]       discard_pick;
+  logic [ENTRIES-1:0]       discard_select;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       commit_select[i] = ix_commit_valid && ix_commit_entry == 5'(i);
-      shrink_pick[i] = ix_shrink_entry == 5'(i);
-      shrink_select[i] = ix_shrink_valid && shrink_pick[i];
-      done_pick[i] = ix_done_entry == 5'(i);
-      done_select[i] = ix_done_valid && done_pick[i];
+      drain_pick[i] = ix_drain_entry == 5'(i);
+      discard_pick[i] = ix_discard_entry == 5'(i);
+      discard_select[i] = ix_discard_valid && discard_pick[i];
     end
   end
 
   // ENTRIES
-  logic [41:0]              query_near_low;
-  logic [41:0]              query_near_high;
-  logic [8:0]               query_lba_low;
-  logic [6:0]               query_count;
+  logic [QUERY_COPIES-1:0][41:0] query_near_low;
+  logic [QUERY_COPIES-1:0][41:0] query_near_high;
+  logic [QUERY_COPIES-1:0][9:0]  query_lba_low;
+  logic [QUERY_COPIES-1:0][9:0]  query_end_low;
   logic [47:0]              shrink_lba;
   logic [6:0]               shrink_count;
   logic [7:0]               shrink_slot;
@@ -140,11 +146,16 @@ module journal_query #(
   logic [ENTRIES-1:0][47:0] entry_lba;
   logic [ENTRIES-1:0][6:0]  entry_count;
   logic [ENTRIES-1:0][7:0]  entry_slot;
+  logic [ENTRIES-1:0][9:0]  entry_end_low;
+  logic [ENTRIES-1:0][7:0]  entry_slot_base;
   logic [ENTRIES-1:0][5:0]  entry_first_block;
   logic [ENTRIES-1:0][5:0]  entry_last_block;
-  logic [ENTRIES-1:0]       entry_changed;
-  logic [ENTRIES-1:0]       entry_done_owner;
+  logic [ENTRIES-1:0]       entry_changed_sent;
+  logic [ENTRIES-1:0]       entry_changed_idle;
+  logic [ENTRIES-1:0]       entry_drain_owner;
+  logic [ENTRIES-1:0]       entry_discard_owner;
   logic [ENTRIES-1:0][7:0]  entry_lba_low;
+  logic [ENTRIES-1:0][7:0]  entry_end_byte;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     index_entry u_entry (
@@ -156,33 +167,42 @@ module journal_query #(
       .alloc_slot        (ix_alloc_slot),
       .alloc_first_block (ix_alloc_lba[11:6]),
       .alloc_last_block  (alloc_last_sector_low[11:6]),
+      .alloc_end_low     (alloc_end_low),
+      .alloc_slot_base   (alloc_slot_base),
       .alloc_seq         (ix_alloc_seq),
       .commit_select     (commit_select[i]),
       .commit_seq        (ix_commit_seq),
-      .shrink_select     (shrink_select[i]),
-      .shrink_seq        (ix_shrink_seq),
+      .sent              (ix_sent),
+      .drain_select      (drain_pick[i]),
+      .drain_end         (ix_drain_end),
+      .drain_seq         (ix_drain_seq),
       .shrink_lba        (shrink_lba),
       .shrink_count      (shrink_count),
       .shrink_slot       (shrink_slot),
-      .done_select       (done_select[i]),
-      .done_seq          (ix_done_seq),
-      .query_near_low    (query_near_low),
-      .query_near_high   (query_near_high),
-      .query_lba_low     (query_lba_low),
-      .query_count       (query_count),
+      .discard_select    (discard_select[i]),
+      .discard_seq       (ix_discard_seq),
+      .query_near_low    (query_near_low[i/4]),
+      .query_near_high   (query_near_high[i/4]),
+      .query_lba_low     (query_lba_low[i/4]),
+      .query_end_low     (query_end_low[i/4]),
       .hit               (entry_hit[i]),
       .valid             (entry_valid[i]),
       .committed         (entry_committed[i]),
       .lba               (entry_lba[i]),
       .count             (entry_count[i]),
       .slot              (entry_slot[i]),
+      .end_low           (entry_end_low[i]),
+      .slot_base         (entry_slot_base[i]),
       .first_block       (entry_first_block[i]),
       .last_block        (entry_last_block[i]),
-      .changed           (entry_changed[i]),
-      .done_owner        (entry_done_owner[i])
+      .changed_sent      (entry_changed_sent[i]),
+      .changed_idle      (entry_changed_idle[i]),
+      .drain_owner       (entry_drain_owner[i]),
+      .discard_owner     (entry_discard_owner[i])
     );
 
     assign entry_lba_low[i] = entry_lba[i][7:0];
+    assign entry_end_byte[i] = entry_end_low[i][7:0];
   end
 
   // SHRINK
@@ -196,9 +216,9 @@ module journal_query #(
     shrink_source_count = 7'd0;
     shrink_source_slot = 8'd0;
     for (int i = 0; i < ENTRIES; i++) begin
-      shrink_source_lba = shrink_source_lba | ({48{shrink_pick[i]}} & entry_lba[i]);
-      shrink_source_count = shrink_source_count | ({7{shrink_pick[i]}} & entry_count[i]);
-      shrink_source_slot = shrink_source_slot | ({8{shrink_pick[i]}} & entry_slot[i]);
+      shrink_source_lba = shrink_source_lba | ({48{drain_pick[i]}} & entry_lba[i]);
+      shrink_source_count = shrink_source_count | ({7{drain_pick[i]}} & entry_count[i]);
+      shrink_source_slot = shrink_source_slot | ({8{drain_pick[i]}} & entry_slot[i]);
     end
   end
 
@@ -210,8 +230,8 @@ module journal_query #(
   logic                     evict_valid;
   logic [5:0]               evict_first_block;
   logic [5:0]               evict_last_block;
-  logic                     release_valid;
-  logic [11:0]              done_last_sector_low;
+  logic                     drain_release_valid;
+  logic                     discard_release_valid;
   logic [5:0]               query_first_block;
   logic [5:0]               query_last_block;
   logic                     filter_hit;
@@ -228,22 +248,26 @@ module journal_query #(
 
   // A done that matches no entry belongs to a command that was evicted.
   assign evict_valid = ix_alloc_valid && (|(alloc_select & entry_valid));
-  assign release_valid = ix_done_valid && !(|(done_pick & entry_done_owner));
-  assign done_last_sector_low = ix_done_lba[11:0] + {5'd0, ix_done_count} - 12'd1;
+  assign drain_release_valid = ix_drain_end && !(|(drain_pick & entry_drain_owner));
+  assign discard_release_valid = ix_discard_valid && !(|(discard_pick & entry_discard_owner));
 
   index_filter u_filter (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .evict_valid         (evict_valid),
-    .evict_first_block   (evict_first_block),
-    .evict_last_block    (evict_last_block),
-    .release_valid       (release_valid),
-    .release_first_block (ix_done_lba[11:6]),
-    .release_last_block  (done_last_sector_low[11:6]),
-    .query_first_block   (query_first_block),
-    .query_last_block    (query_last_block),
-    .query_hit           (filter_hit),
-    .nonzero             (filter_nonzero)
+    .clk                         (clk),
+    .rst_n                       (rst_n),
+    .evict_valid                 (evict_valid),
+    .evict_first_block           (evict_first_block),
+    .evict_last_block            (evict_last_block),
+    .drain_release_valid         (drain_release_valid),
+    .drain_release_first_block   (ix_drain_first_block),
+    .drain_release_last_block    (ix_drain_last_block),
+    .discard_release_valid       (discard_release_valid),
+    .discard_release_first_block (ix_discard_first_block),
+    .discard_release_last_block  (ix_discard_last_block),
+    .release_drain               (ix_sent && ix_drain_end),
+    .query_first_block           (query_first_block),
+    .query_last_block            (query_last_block),
+    .query_hit                   (filter_hit),
+    .nonzero                     (filter_nonzero)
   );
 
   // QUERY PIPELINE
@@ -254,42 +278,47 @@ module journal_query #(
   logic [4:0]               push_count;
 
   query_pipeline #(
-    .ENTRIES (ENTRIES)
+    .ENTRIES (ENTRIES),
+    .COPIES  (QUERY_COPIES)
   ) u_pipeline (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .rq_valid          (rq_valid),
-    .rq_id             (rq_id),
-    .rq_lba            (rq_lba),
-    .rq_count          (rq_count),
-    .rs_valid          (rs_valid),
-    .rs_id             (rs_id),
-    .rs_code           (rs_code),
-    .rs_lba            (rs_lba),
-    .rs_count          (rs_count),
-    .query_near_low    (query_near_low),
-    .query_near_high   (query_near_high),
-    .query_lba_low     (query_lba_low),
-    .query_count       (query_count),
-    .query_first_block (query_first_block),
-    .query_last_block  (query_last_block),
-    .filter_hit        (filter_hit),
-    .entry_hit         (entry_hit),
-    .newer_mask        (newer_mask),
-    .entry_changed     (entry_changed),
-    .entry_committed   (entry_committed),
-    .entry_lba_low     (entry_lba_low),
-    .entry_count       (entry_count),
-    .entry_slot        (entry_slot),
-    .serve_room        (serve_room),
-    .push_valid        (push_valid),
-    .push_id           (push_id),
-    .push_slot         (push_slot),
-    .push_count        (push_count),
-    .ev_query          (ev_query),
-    .ev_answer_serve   (ev_answer_serve),
-    .ev_answer_stall   (ev_answer_stall),
-    .ev_answer_miss    (ev_answer_miss)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .rq_valid           (rq_valid),
+    .rq_id              (rq_id),
+    .rq_lba             (rq_lba),
+    .rq_count           (rq_count),
+    .rs_valid           (rs_valid),
+    .rs_id              (rs_id),
+    .rs_code            (rs_code),
+    .rs_lba             (rs_lba),
+    .rs_count           (rs_count),
+    .query_near_low     (query_near_low),
+    .query_near_high    (query_near_high),
+    .query_lba_low      (query_lba_low),
+    .query_end_low      (query_end_low),
+    .query_first_block  (query_first_block),
+    .query_last_block   (query_last_block),
+    .filter_hit         (filter_hit),
+    .entry_hit          (entry_hit),
+    .newer_mask         (newer_mask),
+    .sent               (ix_sent),
+    .entry_changed_sent (entry_changed_sent),
+    .entry_changed_idle (entry_changed_idle),
+    .entry_committed    (entry_committed),
+    .entry_lba_low      (entry_lba_low),
+    .entry_end_low      (entry_end_byte),
+    .entry_count        (entry_count),
+    .entry_slot         (entry_slot),
+    .entry_slot_base    (entry_slot_base),
+    .serve_room         (serve_room),
+    .push_valid         (push_valid),
+    .push_id            (push_id),
+    .push_slot          (push_slot),
+    .push_count         (push_count),
+    .ev_query           (ev_query),
+    .ev_answer_serve    (ev_answer_serve),
+    .ev_answer_stall    (ev_answer_stall),
+    .ev_answer_miss     (ev_answer_miss)
   );
 
   // SERVE QUEUE AND ENGINE

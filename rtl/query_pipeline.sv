@@ -1,6 +1,7 @@
 // Read query pipeline: query register, newest-match reduce, answer and read answer port.
 module query_pipeline #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 16,
+  parameter int COPIES  = 4
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -15,20 +16,24 @@ module query_pipeline #(
   output logic [47:0]               rs_lba,
   output logic [6:0]                rs_count,
 
-  output logic [41:0]               query_near_low,
-  output logic [41:0]               query_near_high,
-  output logic [8:0]                query_lba_low,
-  output logic [6:0]                query_count,
+  output logic [COPIES-1:0][41:0]   query_near_low,
+  output logic [COPIES-1:0][41:0]   query_near_high,
+  output logic [COPIES-1:0][9:0]    query_lba_low,
+  output logic [COPIES-1:0][9:0]    query_end_low,
   output logic [5:0]                query_first_block,
   output logic [5:0]                query_last_block,
   input  logic                      filter_hit,
   input  logic [ENTRIES-1:0]        entry_hit,
   input  logic [ENTRIES-1:0]        newer_mask,       // entries below the allocation pointer
-  input  logic [ENTRIES-1:0]        entry_changed,
+  input  logic                      sent,
+  input  logic [ENTRIES-1:0]        entry_changed_sent,
+  input  logic [ENTRIES-1:0]        entry_changed_idle,
   input  logic [ENTRIES-1:0]        entry_committed,
   input  logic [ENTRIES-1:0][7:0]   entry_lba_low,
+  input  logic [ENTRIES-1:0][7:0]   entry_end_low,
   input  logic [ENTRIES-1:0][6:0]   entry_count,
   input  logic [ENTRIES-1:0][7:0]   entry_slot,
+  input  logic [ENTRIES-1:0][7:0]   entry_slot_base,
 
   input  logic [4:0]                serve_room,
   output logic                      push_valid,
@@ -47,11 +52,21 @@ module query_pipeline #(
   localparam logic [1:0] CODE_STALL = 2'd2;
 
   // QUERY REGISTER
+  // The compare terms are formed from the request before the query register, and
+  // each copy of them feeds four entries to keep the compare within one cycle.
   logic                     q_valid;
   logic [7:0]               q_id;
   logic [47:0]              q_lba;
   logic [6:0]               q_count;
-  logic [11:0]              q_last_sector_low;
+  logic [48:0]              near_low;
+  logic [48:0]              near_high;
+  logic [9:0]               end_low;
+  logic [11:0]              last_sector_low;
+
+  assign near_low = {1'b0, rq_lba} - 49'd63;
+  assign near_high = {1'b0, rq_lba} + 49'd63;
+  assign end_low = rq_lba[9:0] + {3'd0, rq_count};
+  assign last_sector_low = rq_lba[11:0] + {5'd0, rq_count} - 12'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,22 +81,17 @@ module query_pipeline #(
     q_id <= rq_id;
     q_lba <= rq_lba;
     q_count <= rq_count;
+    query_first_block <= rq_lba[11:6];
+    query_last_block <= last_sector_low[11:6];
+    for (int k = 0; k < COPIES; k++) begin
+      query_near_low[k] <= near_low[48:7];
+      query_near_high[k] <= near_high[48:7];
+      query_lba_low[k] <= rq_lba[9:0];
+      query_end_low[k] <= end_low;
+    end
   end
 
   // COMPARE CYCLE
-  logic [48:0]              near_low;
-  logic [48:0]              near_high;
-
-  assign near_low = {1'b0, q_lba} - 49'd63;
-  assign near_high = {1'b0, q_lba} + 49'd63;
-  assign query_near_low = near_low[48:7];
-  assign query_near_high = near_high[48:7];
-  assign query_lba_low = q_lba[8:0];
-  assign query_count = q_count;
-  assign q_last_sector_low = q_lba[11:0] + {5'd0, q_count} - 12'd1;
-  assign query_first_block = q_lba[11:6];
-  assign query_last_block = q_last_sector_low[11:6];
-
   logic                     c_valid;
   logic [7:0]               c_id;
   logic [47:0]              c_lba;
@@ -92,6 +102,9 @@ module query_pipeline #(
   logic [ENTRIES-1:0]       c_hit;
   logic [ENTRIES-1:0]       c_newer;
   logic [ENTRIES-1:0]       c_changed;
+  logic [ENTRIES-1:0]       entry_changed;
+
+  assign entry_changed = sent ? entry_changed_sent : entry_changed_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +118,7 @@ module query_pipeline #(
     c_id <= q_id;
     c_lba <= q_lba;
     c_count <= q_count;
-    c_end_low <= q_lba[7:0] + {1'b0, q_count};
+    c_end_low <= query_end_low[0][7:0];
     c_legal <= (q_count != 7'd0) && (q_count <= 7'd64);
     c_filter <= filter_hit;
     c_hit <= entry_hit;
@@ -116,37 +129,42 @@ module query_pipeline #(
   // NEWEST MATCH
   // Entries are taken in ring order, so the newest match is the highest hit
   // below the allocation pointer, or failing that the highest hit at or above it.
-  logic [ENTRIES-1:0]       newer_hits;
-  logic [ENTRIES-1:0]       candidates;
+  // The hits below the pointer are ranked above all hits, so one flat priority
+  // pick over both finds it without a select in front.
+  logic [2*ENTRIES-1:0]     ranked;
+  logic [2*ENTRIES-1:0]     ranked_winner;
   logic [ENTRIES-1:0]       winner;
-  logic                     higher;
   logic                     winner_committed;
   logic [7:0]               winner_lba_low;
+  logic [7:0]               winner_end_low;
   logic [6:0]               winner_count;
   logic [7:0]               winner_slot;
+  logic [7:0]               winner_slot_base;
 
-  assign newer_hits = c_hit & c_newer;
-  assign candidates = (|newer_hits) ? newer_hits : c_hit;
+  assign ranked = {c_hit & c_newer, c_hit};
 
   always_comb begin
-    higher = 1'b0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      winner[i] = candidates[i] && !higher;
-      higher = higher || candidates[i];
+    for (int k = 0; k < 2 * ENTRIES; k++) begin
+      ranked_winner[k] = ranked[k] && !(|(ranked >> (k + 1)));
     end
+    winner = ranked_winner[2*ENTRIES-1:ENTRIES] | ranked_winner[ENTRIES-1:0];
   end
 
   // Fields are read from the live entry. Any change since the compare turns the answer into stall.
   always_comb begin
     winner_committed = 1'b0;
     winner_lba_low = 8'd0;
+    winner_end_low = 8'd0;
     winner_count = 7'd0;
     winner_slot = 8'd0;
+    winner_slot_base = 8'd0;
     for (int i = 0; i < ENTRIES; i++) begin
       winner_committed = winner_committed || (winner[i] && entry_committed[i]);
       winner_lba_low = winner_lba_low | ({8{winner[i]}} & entry_lba_low[i]);
+      winner_end_low = winner_end_low | ({8{winner[i]}} & entry_end_low[i]);
       winner_count = winner_count | ({7{winner[i]}} & entry_count[i]);
       winner_slot = winner_slot | ({8{winner[i]}} & entry_slot[i]);
+      winner_slot_base = winner_slot_base | ({8{winner[i]}} & entry_slot_base[i]);
     end
   end
 
@@ -162,8 +180,10 @@ module query_pipeline #(
   logic [ENTRIES-1:0]       r_changed;
   logic                     r_committed;
   logic [7:0]               r_winner_lba_low;
+  logic [7:0]               r_winner_end_low;
   logic [6:0]               r_winner_count;
   logic [7:0]               r_winner_slot;
+  logic [7:0]               r_winner_slot_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,38 +205,52 @@ module query_pipeline #(
     r_changed <= c_changed | entry_changed;
     r_committed <= winner_committed;
     r_winner_lba_low <= winner_lba_low;
+    r_winner_end_low <= winner_end_low;
     r_winner_count <= winner_count;
     r_winner_slot <= winner_slot;
+    r_winner_slot_base <= winner_slot_base;
   end
 
   // OVERLAP RANGE
   // Both ranges hold at most 64 sectors, so once they overlap every start and
-  // end differs by less than 128 and the low eight bits order them.
-  logic [7:0]               winner_end_low;
+  // end differs by less than 128 and the low eight bits order them. Each result
+  // is formed for every order of the ends, and the two compares pick one.
   logic [7:0]               start_difference;
   logic [7:0]               end_difference;
+  logic [7:0]               lead_difference;
+  logic [7:0]               query_start_to_winner_end;
+  logic [7:0]               winner_start_to_query_end;
   logic                     query_starts_inside;
   logic                     query_ends_inside;
-  logic [7:0]               start_low;
-  logic [7:0]               end_low;
   logic [7:0]               overlap_count;
-  logic [7:0]               entry_offset;
   logic [7:0]               lead_in;
   logic [7:0]               serve_slot;
-  logic                     winner_changed;
+  logic                     winner_changed_sent;
+  logic                     winner_changed_idle;
 
-  assign winner_end_low = r_winner_lba_low + {1'b0, r_winner_count};
   assign start_difference = r_lba[7:0] - r_winner_lba_low;
-  assign end_difference = winner_end_low - r_end_low;
+  assign end_difference = r_winner_end_low - r_end_low;
+  assign lead_difference = r_winner_lba_low - r_lba[7:0];
+  assign query_start_to_winner_end = r_winner_end_low - r_lba[7:0];
+  assign winner_start_to_query_end = r_end_low - r_winner_lba_low;
   assign query_starts_inside = !start_difference[7];
   assign query_ends_inside = !end_difference[7];
-  assign start_low = query_starts_inside ? r_lba[7:0] : r_winner_lba_low;
-  assign end_low = query_ends_inside ? r_end_low : winner_end_low;
-  assign overlap_count = end_low - start_low;
-  assign entry_offset = start_low - r_winner_lba_low;
-  assign lead_in = query_starts_inside ? 8'd0 : (8'd0 - start_difference);
-  assign serve_slot = r_winner_slot + entry_offset;
-  assign winner_changed = |((r_changed | entry_changed) & r_winner);
+
+  always_comb begin
+    case ({query_starts_inside, query_ends_inside})
+      2'b11:   overlap_count = {1'b0, r_count};
+      2'b10:   overlap_count = query_start_to_winner_end;
+      2'b01:   overlap_count = winner_start_to_query_end;
+      default: overlap_count = {1'b0, r_winner_count};
+    endcase
+  end
+
+  assign lead_in = query_starts_inside ? 8'd0 : lead_difference;
+  assign serve_slot = query_starts_inside ? (r_winner_slot_base + r_lba[7:0]) : r_winner_slot;
+
+  // The change terms of this cycle are reduced once for each outcome of sent.
+  assign winner_changed_sent = |((r_changed | entry_changed_sent) & r_winner);
+  assign winner_changed_idle = |((r_changed | entry_changed_idle) & r_winner);
 
   logic                     a_valid;
   logic [7:0]               a_id;
@@ -247,7 +281,7 @@ module query_pipeline #(
     a_filter <= r_filter;
     a_any_hit <= r_any_hit;
     a_committed <= r_committed;
-    a_changed <= winner_changed;
+    a_changed <= sent ? winner_changed_sent : winner_changed_idle;
     a_lead_in <= lead_in[5:0];
     a_overlap_count <= overlap_count[6:0];
     a_serve_slot <= serve_slot;

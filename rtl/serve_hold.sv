@@ -15,7 +15,6 @@ module serve_hold #(
 );
 
   localparam int GROUPS = (ITEMS + 3) / 4;
-  localparam int FINAL_WIDTH = 1 << $clog2(GROUPS + 1);
 
   // Pointers are {valid, ring pointer}. Two live slots are less than 128 apart,
   // so the sign of their 8-bit difference gives the older one.
@@ -29,6 +28,12 @@ module serve_hold #(
       return b;
     end
     return difference[7] ? a : b;
+  endfunction
+
+  function automatic logic older_slot(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] difference;
+    difference = a - b;
+    return difference[7];
   endfunction
 
   // FIRST HALF
@@ -61,9 +66,17 @@ module serve_hold #(
   // The tree sees the queue as it stood two cycles ago, so the serve being
   // pushed now and the one pushed at the last edge join here. A serve is then
   // held from the cycle of its answer on.
+  // Every pair is compared at once and the oldest is taken by a one-hot select,
+  // so the push meets a single compare. Among equal slots the lowest index wins,
+  // and with none valid the first group is passed on as the tree did.
+  localparam int FINAL_ITEMS = GROUPS + 2;
+
   logic                           recent_valid;
   logic [7:0]                     recent_slot;
-  logic [FINAL_WIDTH-1:0][8:0]    tree;
+  logic [FINAL_ITEMS-1:0]         final_valid;
+  logic [FINAL_ITEMS-1:0][7:0]    final_slot;
+  logic [FINAL_ITEMS-1:0][FINAL_ITEMS-1:0] ahead;   // item i is strictly older than item j
+  logic [FINAL_ITEMS-1:0]         pick;
   logic [8:0]                     oldest;
 
   always_ff @(posedge clk) begin
@@ -80,22 +93,32 @@ module serve_hold #(
     end
   end
 
+  assign final_valid = {push_valid, recent_valid, partial_valid};
+  assign final_slot = {push_slot, recent_slot, partial_slot};
+
   always_comb begin
-    for (int i = 0; i < FINAL_WIDTH; i++) begin
-      if (i < GROUPS) begin
-        tree[i] = {partial_valid[i], partial_slot[i]};
-      end else if (i == GROUPS) begin
-        tree[i] = {recent_valid, recent_slot};
-      end else begin
-        tree[i] = 9'd0;
+    for (int i = 0; i < FINAL_ITEMS; i++) begin
+      for (int j = 0; j < FINAL_ITEMS; j++) begin
+        ahead[i][j] = older_slot(final_slot[i], final_slot[j]);
       end
     end
-    for (int width = FINAL_WIDTH / 2; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        tree[i] = older(tree[2*i], tree[2*i+1]);
+    for (int i = 0; i < FINAL_ITEMS; i++) begin
+      pick[i] = final_valid[i];
+      for (int j = 0; j < FINAL_ITEMS; j++) begin
+        if (j < i) begin
+          pick[i] = pick[i] && (!final_valid[j] || ahead[i][j]);
+        end else if (j > i) begin
+          pick[i] = pick[i] && (!final_valid[j] || !ahead[j][i]);
+        end
       end
     end
-    oldest = older(tree[0], {push_valid, push_slot});
+    oldest = {1'b0, partial_slot[0]};
+    if (|final_valid) begin
+      oldest = 9'h100;
+      for (int i = 0; i < FINAL_ITEMS; i++) begin
+        oldest[7:0] = oldest[7:0] | ({8{pick[i]}} & final_slot[i]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
