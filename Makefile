@@ -6,6 +6,8 @@ include flow/flow.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# --release for a release run; --record in a run of its own once a level passes
+SIGNOFF_FLAGS ?=
 
 .PHONY: test model signoff signoff-bank signoff-top ci-lock ci-function-bank ci-function-top \
 	ci-early-bank ci-early-top ci-xcheck
@@ -184,10 +186,10 @@ handoff: build/journal/6_final.odb build/journal/6_final.gds bank-final
 .PHONY: signoff-bank signoff-top handoff pictures
 
 signoff-bank: bank-final
-	$(SIGNOFF) run signoff/journal_bank.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/journal_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/journal.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/journal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
 	scripts/run_steps.sh signoff-bank signoff-top checks handoff
