@@ -145,7 +145,8 @@ three R2 findings and the two M findings are serious, the rest minor.
      - minor
      - Only control flops have a reset. The planned sizes are corrected
        from the first synthesis: the top's own logic is about 30,000 cells
-       at 12 entries, above its plan even at the smallest setting.
+       at 12 entries, above its plan even at the smallest setting, so the
+       entry count is set for the whole block's size, at 20.
      - cell counts of the first synthesis (specification, section Sizes)
    * - DR-16
      - The locked cell counts are twice the planned sizes.

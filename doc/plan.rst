@@ -108,13 +108,38 @@ outcome of every update in every stage. The hardware per stage is:
    have turned into stall.
 
 The compare is the critical stage. It avoids 48-bit magnitude
-comparisons: each entry compares its upper LBA bits for equality with
-those of the query minus 63 and the query plus 63, then tests a 9-bit
-distance. No ring-position check is built. The valid bit alone keeps a
-stale entry from matching (DR-2), and the newest match is found by
-allocation order, which gives the same winner as the greatest ring
-distance. The send pointer and the discard flag of the done pulse are
-therefore unused by the index.
+comparisons. The compare terms are formed from ``rq_*`` ahead of the query
+register: bits 48:7 of the query LBA minus 63 and plus 63, the low 10 bits
+of the LBA and of LBA plus count, and the two filter blocks. The query
+register holds one copy of these terms for every four entries, so that no
+register drives more than four entries. Each entry compares its upper LBA
+bits for equality with the two bounds and then forms two independent
+10-bit differences, the query LBA minus the entry end and the query end
+minus the entry LBA. The entry keeps ``lba[9:0] + count`` for this, which a
+shrink leaves unchanged, so it is written at allocation only. Once the
+upper bits match, the entry lies within 190 sectors of the query, so the
+two signs decide the overlap exactly. No ring-position check is built. The
+valid bit alone keeps a stale entry from matching (DR-2), and the newest
+match is found by allocation order, which gives the same winner as the
+greatest ring distance. The send pointer is therefore unused by the
+index.
+
+The select is one flat priority pick over the vector of hits below the
+allocation pointer followed by all hits, folded back to one bit per
+entry. Each entry also keeps ``slot - lba[7:0]``, which a shrink leaves
+unchanged. The overlap stage forms the overlap count, lead-in and first
+slot for both orders of the range ends and lets the two sign compares
+choose among them.
+
+``dr_ready`` arrives 470 ps into the cycle (its port budget). It must
+not pass ahead of the entry and block decode, so the drain engine hands the
+index two done candidates rather than one pulse. One is the command on the
+drain port (entry, sequence and the blocks of its first and last sector,
+registered when the sector is loaded), the other is the discard, from the
+waiting register or straight from the ingress. Each entry forms its next
+valid bit, shrink and touched flag for both outcomes of ``sent``, and the
+overflow filter decodes and counts both releases, so ``sent`` is only the
+select at the flops. The rule of the done port is unchanged.
 
 
 Ring and index rules
@@ -167,7 +192,7 @@ the ingress has to wait.
 Index
 ~~~~~
 
-* ``INDEX_ENTRIES`` entries, set to 12 (section Sizes). An entry holds the
+* ``INDEX_ENTRIES`` entries, set to 20 (section Sizes). An entry holds the
   command's current start LBA, current count and first slot (which advance
   as sectors are sent), its sequence number, a valid bit and a committed
   bit, and its original range (R2-1). For the original range it is enough
@@ -224,6 +249,11 @@ Serve queue and hold
 * The hold covers the queued sectors, the sector whose stored CRC is being
   read from the header SRAM, and the active sector until its last bank
   beat. It can last up to two cycles longer than needed.
+* The hold slot is the oldest of nine candidates (seven group results, the
+  serve pushed at the last edge and the serve pushed now). Every pair is
+  compared at once and a one-hot select takes the oldest, the lowest input
+  among equals. The compare of two slots is exact only while live slots lie
+  less than 128 apart, which the ring's 128 slots guarantee.
 * Sent sectors no longer match, so a new serve never places a hold on a
   sent slot. Every hold therefore ends within one serve's bound below.
 
@@ -489,7 +519,8 @@ synthesis, before scan, placement buffers and padding.
 Unit                       Planned     First synthesis (cells)
 =========================  ==========  ==========================================
 bank (each)                24,000      7,176 (1,839 registers)
-top own logic              17,000      about 30,000 at 12 entries
+top own logic              17,000      about 30,000 at 12 entries,
+                                       37,053 at 20
 ``journal_query``          over 8,500  16,158 at 12 entries (3,035 registers),
                                        18,164 at 16, 20,083 at 20
 write-side units                       11,932 (drain FIFO 3,700,
@@ -505,11 +536,17 @@ At 16 entries the top's own logic is 31,772 cells with 9,317 registers.
 Within ``journal_query`` at 16 entries the entries take 6,806 cells, the
 overflow filter 4,056, the serve queue 2,023, the pipeline 1,556, the serve
 engine 1,218, the serve hold 1,079 and the rest 1,226. Each entry costs
-about 500 cells, so ``INDEX_ENTRIES`` is set to 12, which comes nearest
-the planned 17,000. The top stays near 30,000 even so, because the
-write side alone takes about 11,900 cells and the query unit about
-16,200. That is below the locked ceiling of 34,000 cells. The bank is far
-below its plan of 24,000.
+about 500 cells. The top's own 17,000 is missed at every setting, because
+the write side alone takes about 11,900 cells, so the setting is chosen for
+the whole block instead. The block's planned size is about 113,000 placed
+cells, and at 12 entries all levels held 59,514. ``INDEX_ENTRIES`` is
+therefore set to 20, the end of the accepted range nearest that size.
+Fewer entries would only raise the read stall rate. At 20 entries the
+top's own logic synthesizes at 37,053 cells after the timing changes of
+the query unit (section Query pipeline). That is above the locked ceiling
+of 34,000 cells but below the 51,000 at which sign-off bars synthesis
+(1.5 times the ceiling). The measured sizes of this section
+replace the planned ones. The bank is far below its plan of 24,000.
 
 The area per cell is about 0.16 um2 after synthesis, against the 0.10 um2
 we planned with. The figures below are estimates until placement.
