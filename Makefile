@@ -159,27 +159,7 @@ doc/figures/journal.png: build/journal/6_final.def build/journal_bank/views/jour
 
 pictures: doc/figures/journal_bank.png doc/figures/journal.png
 
-# HAND-OFF VIEWS OF THE TOP
-# GDS, LEF abstract, Liberty and SPEF of each corner (one corner a session), netlist, SDC and pin order.
-HANDOFF = build/handoff
-HANDOFF_CORNERS = slow typical fast
-
-handoff: build/journal/6_final.odb build/journal/6_final.gds bank-final
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for corner in $(HANDOFF_CORNERS); do \
-		STAGE_DB=build/journal/6_final.odb STAGE_SDC=constraints/journal.sdc \
-			STAGE_LIBS="$(SRAM_LIBS) build/journal_bank/views/journal_bank_$$corner.lib" \
-			STAGE_CORNERS=$$corner PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=top SIGNOFF_MODE=func TIMING_VIEW=1 \
-			VIEW_DIR=$(HANDOFF) $(call pnr_script,flow/write_views.tcl,$(HANDOFF)/$$corner.log) || exit 1; \
-	done
-	STAGE_DB=build/journal/6_final.odb NETLIST_OUT=$(HANDOFF)/journal.v REMOVED_PORTS= \
-		$(call pnr_script,flow/write_netlist.tcl,$(HANDOFF)/netlist.log)
-	STAGE_DB=build/journal/6_final.odb PIN_ORDER=$(HANDOFF)/journal_pins.csv \
-		$(call pnr_script,scripts/pin_order.tcl,$(HANDOFF)/pins.log)
-	cp build/journal/6_final.gds $(HANDOFF)/journal.gds
-	cp constraints/journal.sdc $(HANDOFF)/journal.sdc
-	ls $(HANDOFF)
+include handoff.mk
 
 # SIGN-OFF OF BOTH LEVELS
 # Each level is rebuilt to GDS first; the bank is signed off before the top, which reads its run.

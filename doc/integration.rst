@@ -1,0 +1,361 @@
+Journal top: integration notes
+==============================
+
+The top ``journal`` is handed to the chip team as a hard block of
+345.6 x 216 um on ASAP7. It holds the four hardened ``journal_bank``
+copies, the header SRAM and the commit log in its column, and the logic of
+the ingress, drain, index and register port around them, 18 SRAMs in all.
+The core clock ``clk`` runs at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
+
+The block is not signed off yet. Its static drop and the V7 enclosure
+markers of its grid are open (section Open items). The figures below come
+from run R05, the routed top at 12 index entries, from its sign-off run R06
+and from the hand-off views that we wrote from the R05 database. The
+released RTL has ``INDEX_ENTRIES`` at 20, so every figure is a placeholder
+until the final run replaces it. Figures that rest on the SRAMs'
+typical-only views are marked as estimates.
+
+
+Outline and placement
+---------------------
+
+The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left
+corner of the outline.
+
+* The block is placed in R0 (N) only. The pin sides are fixed by the
+  neighbours: the SAS ingress on the west edge, the NVMe drain on the east
+  edge, the host read port on the south edge, and the register port,
+  clocks, resets and scan on the north edge.
+* The origin must lie on a multiple of 0.256 um in x and y. The chip's M6
+  and M7 tracks (offset 0.016 um, pitch 0.064 um) then fall on the block's
+  own tracks, and the block's reserved tracks keep the phase of
+  0.016 um + k x 0.256 um that the product rules give every level.
+  Mirrored placements are not allowed, because 216 um is not a multiple of
+  0.256 um and a flip in y would move the reserved M6 tracks off that
+  phase.
+* Chip cells keep a halo of 1 um from the outline, the same halo that the
+  top keeps round its own banks and SRAMs. The block's rows run to its
+  outline.
+* The pin bands of the west and east edges (y = 99.9 to 115.9 um) are
+  reached on M4 and M6 and those of the north and south edges on M5 (and
+  M7 for ``clk``). Chip power straps on those layers must stay clear of
+  the bands.
+
+The abstract obstructs the layers as follows.
+
+=========  ==========================================================================
+Layer      Obstruction in the abstract
+=========  ==========================================================================
+M1 to M3   the whole outline
+M4, M5     the whole outline less each pin and one spacing round it
+M6, M7     the whole outline less the pins and a slot of 0.096 um on every reserved
+           track (one 0.032 um wire and its spacing on both sides)
+V7         the cuts of the grid's via stacks, which stand between reserved M7 tracks
+M8         the block's M8 straps and patches
+M9         the block's M9 straps that are not supply pins
+=========  ==========================================================================
+
+
+Pins
+----
+
+The block has 1,261 signal pins and the two supply pins. Every signal pin
+lies on the outline with its own shape, one pin to a shape. The positions
+below are those of the R05 database. The pin order
+file (``journal_pins.csv``) lists every pin with its side, its position
+along the side in um and its layer. Sides run clockwise from the west, and
+each side is listed from its low end (from the south on the west and east
+edges, from the west on the north and south edges). The file is generated
+from the routed database by the hand-off and is refreshed with it.
+
+======  ====================================  =====  ===================  ==========
+Side    Interface                             Pins   Span (um)            Layers
+======  ====================================  =====  ===================  ==========
+west    ingress (``in_*``)                    330    99.920 to 115.884    M4, M6
+north   register port, clocks, resets, scan   209    125.484 to 219.852   M5, M7
+east    drain (``dr_*``)                      325    99.920 to 115.884    M4, M6
+south   read query and answer (``rq_*``,      397    125.484 to 219.948   M5
+        ``rs_*``)
+======  ====================================  =====  ===================  ==========
+
+On the north edge the pins follow each other as the register port
+(``reg_ack`` to ``reg_write``), ``clk_reg``, ``rst_reg_n``, ``clk`` at
+x = 172.880 um on M7, ``rst_n``, ``scan_en``, ``scan_in[63:0]`` and
+``scan_out[63:0]``. On the south edge the query ports come first and the
+answer and serve ports after them.
+
+
+Routing layers
+--------------
+
+The block routes its signals on M1 to M7 over the whole outline and keeps
+M8 and M9 for its power grid. No signal of the block uses M8 or M9.
+
+One track in four on M6 and M7 is left empty for the chip's own routing.
+The reserved lines lie at y = 0.016 + k x 0.256 um on M6 (horizontal, 844
+lines) and at x = 0.016 + k x 0.256 um on M7 (vertical, 1,350 lines),
+counted from the block's origin. The rules report of the top finds no wire
+and no supply shape on them. The chip may route across the block on these
+tracks and on M8 and M9 between the block's straps.
+
+Note that the abstract obstructs no cut layer other than V7. A chip via
+between M6 and M7 where two reserved tracks cross must keep the V6 cut
+spacing to the block's own V6 cuts on the neighbouring tracks, which the
+abstract does not show.
+
+
+Power
+-----
+
+The grid of the top runs on M8 and M9 and joins each bank's M6 supply pins
+through via stacks. In R05, ``VDD`` and ``VSS`` are M9 pins of 42 straps
+each, 1.2 um wide, running the full height of the block at a pitch of
+8.192 um (``VSS`` from x = 3.640 um, ``VDD`` from x = 7.736 um).
+
+We assume the chip feeds the block at its bump array on M9. The array has
+a pitch of 43.2 um with 16 um pads, 8 columns by 5 rows from (21.6, 21.6)
+um, and ``VDD`` sits where column plus row is even. Each pad feeds every
+strap of its net under it, at the pad's centre and 2 and 6 um to either
+side. The chip team must confirm this array, since the drop below is
+computed for it alone.
+
+The static drop budget of the block is 2.5% of 0.63 V (15.75 mV), counted
+from the bump sites. The top takes 2.0% (12.6 mV) and each bank 0.5%
+(3.15 mV), because the drops of the two levels add. The drop of the
+chip's own grid, package and bumps up to the bump sites is the chip's
+share and is not part of this budget.
+
+==========================  ====================  ======
+Figure                      Value                 Run
+==========================  ====================  ======
+power of the block          146.5 mW (estimate)   R06
+banks and top SRAMs         130.6 mW (estimate)   R06
+static drop, ``VDD``        4.72% (33.0 mV)       R06
+static drop, ``VSS``        6.27% (43.9 mV)       R06
+static drop, a bank         0.157%                R04
+==========================  ====================  ======
+
+The top's drop fails its 2.0% and stands as an open item.
+
+
+Clocks
+------
+
+``clk`` enters on the north edge and drives everything but the register
+front end, banks included. The port budgets count from the mean clock
+arrival at the top's own registers, so the neighbours that exchange data
+with the block (the SAS ingress on the west edge and the NVMe drain on
+the east edge) should balance their flops against that arrival.
+
+=================================================  ==========  ==========  ==========  ======
+Insertion from the ``clk`` pin                     SS          TT          FF          Run
+=================================================  ==========  ==========  ==========  ======
+mean arrival at the top's registers                432.7 ps    310.4 ps    240.2 ps    R06
+model, earliest sink (a bank's flops)              383.9 ps    273.5 ps    210.6 ps    R05
+model, latest sink (header SRAM, estimate)         490.1 ps    350.1 ps    269.8 ps    R05
+flat, latest sink in the banks and the top         530.7 ps                288.8 ps    R06
+=================================================  ==========  ==========  ==========  ======
+
+The model figures are the clock tree paths of the Liberty views at a port
+slew of 0, without derates. The sign-off figures are derated by 5% each
+way and count the delay of the driving buffer on the clock pin. The limit
+on the flat insertion is 600 ps.
+
+``clk_reg`` is the 10 ns register port clock and is asynchronous to
+``clk``. Its tree reaches only the register front end, with an insertion
+of 67.6 to 72.3 ps at SS (R05 model) and a mean arrival of 99.2 ps at SS
+and 51.5 ps at FF (R06). No path between the two clocks needs balancing
+at the chip, because every crossing passes a synchronizer and is bounded
+inside the block.
+
+
+Port budgets
+------------
+
+The budgets are the external share of the cycle, counted from the mean
+clock arrival of the port's clock. Minimum input and output delays are 0.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output is loaded
+with 4 fF. These are the numbers of the top's constraints, which sign-off
+reads, and they follow "Journal ports and registers", section Port
+budgets.
+
+======================================  =====  =======  ===========  ============
+Ports                                   Mode   Clock    Input delay  Output delay
+======================================  =====  =======  ===========  ============
+``in_*``, ``in_tready``                 func   clk      530 ps       530 ps
+``dr_ready``, ``dr_*``                  func   clk      470 ps       470 ps
+``rq_*``                                func   clk      590 ps
+``rs_*``                                func   clk                   590 ps
+``reg_*``                               any    clk_reg  4 ns         4 ns
+``scan_in[62:0]``, ``scan_out[62:0]``   func   clk      470 ps       470 ps
+``scan_in[62:0]``, ``scan_out[62:0]``   shift  clk      4 ns         4 ns
+``scan_in[63]``, ``scan_out[63]``       any    clk_reg  4 ns         4 ns
+``rst_n``, ``rst_reg_n``                any    async    bound        none
+``scan_en``                             any    static   none         none
+======================================  =====  =======  ===========  ============
+
+The reset pins carry no budget. Their path to the first synchronizer
+stage is bounded to 1,176 ps instead (section Resets). The scan budgets
+are 40% of the period of the chain's clock. Note that the
+interface note gives 2 ns for the scan ports in shift, where the
+constraints give 4 ns. The chip team should hold the scan ports to 2 ns
+until the two agree.
+
+In mode ``func`` the constraints hold ``scan_en`` at 0, and in ``shift`` at
+1. The worst setup slack of the routed top is +26.3 ps in ``func`` and
++0.86 ns in ``shift`` at SS, and the worst hold slack +9.4 ps at FF (R06).
+
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each passes a
+two-flop synchronizer in its own clock. Either can be asserted alone at any
+time, or both together. The minimum lengths are derived in "Atomic-write
+journal: specification", section Resets.
+
+=============  ========================================================  ==========================
+Reset          Minimum low time                                          Clears
+=============  ========================================================  ==========================
+``rst_n``      48 ``clk`` cycles (56 ns) and 4 ``clk_reg`` cycles        the core, banks included
+               (40 ns), whichever is longer
+``rst_reg_n``  4 ``clk_reg`` cycles (40 ns)                              the register front end
+=============  ========================================================  ==========================
+
+In shift mode ``clk`` runs at 10 ns, so 48 ``clk`` cycles are 480 ns there.
+The path from each reset pin to its first synchronizer stage is bounded to
+1,176 ps without clock latency and has no hold check. The Liberty models
+cannot hold such a bound, so their arcs on ``rst_n`` and ``rst_reg_n``
+differ from the routed timing (section Views). The chip must time the two
+reset pins with the bound of the constraints, not with the model's arc.
+
+
+Scan
+----
+
+Scan is full scan with one clock domain to a chain. The chain lengths
+below are those stitched in R05 and in the bank's run R03. The shift clock is
+``clk`` at 10 ns for the 63 chains on ``clk`` and ``clk_reg`` at 10 ns for
+chain 63. Shift runs with ``scan_en`` held at 1 by the tester.
+
+=========  ========  ===================================  ======  ==============
+Bits       Clock     Chains                               Count   Flops a chain
+=========  ========  ===================================  ======  ==============
+[7:0]      clk       ``u_bank0``, straight to its pins    8       229 to 230
+[15:8]     clk       ``u_bank1``                          8       229 to 230
+[23:16]    clk       ``u_bank2``                          8       229 to 230
+[31:24]    clk       ``u_bank3``                          8       229 to 230
+[62:32]    clk       the top's own logic                  31      260 to 289
+[63]       clk_reg   the register front end               1       65
+=========  ========  ===================================  ======  ==============
+
+The scan shift simulation passes all 64 chains through the routed netlists
+of the top and the bank copies (R06).
+
+
+Views
+-----
+
+``make handoff`` writes the views from the routed top, the routed bank and
+sign-off's parasitics, and ends with the checks of the views. The Liberty
+models are written one corner and one mode a session, from the
+constraints without driving cells, and each reads sign-off's SPEF of its
+corner.
+
+===============================  =========================  ==========================================
+View                             Corners and modes          Files
+===============================  =========================  ==========================================
+GDS, banks and SRAMs merged      one                        ``journal.gds``
+LEF abstract                     one                        ``journal.lef``
+Liberty timing model             SS, TT, FF; func, shift    ``journal_SS_func.lib`` and the like
+Verilog netlist, all ports       one                        ``journal.v``
+parasitics                       SS, TT, FF                 ``journal_SS.spef``, ``_TT``, ``_FF``
+constraints                      func, shift                ``journal_func.sdc``, ``journal_shift.sdc``
+pin order                        one                        ``journal_pins.csv``
+rules reports                    bank and top               ``rules_bank.rpt``, ``rules_top.rpt``
+===============================  =========================  ==========================================
+
+Notes on the views:
+
+* The two modes give the same arcs to within 0.01 ps, because the case
+  analysis on ``scan_en`` removes no check of the scan flops. Both models
+  are handed over.
+* The kit gives one set of extraction rules, so the three SPEF files are
+  one extraction and the corners differ by their cell libraries alone.
+* The SRAMs have typical views only, with a 10% derate each way. Timing
+  inside the block that passes an SRAM, and the insertion at an SRAM
+  clock pin, are estimates.
+* The SRAM cells in the GDS are empty, because the kit gives the SRAMs as
+  abstracts without layout. The chip team merges the memory layout from
+  its own source or keeps them as black boxes.
+* The models leave out path exceptions given with ``-to`` or ``-through``.
+  The top's exceptions of that kind are the bounds of its clock crossings,
+  which lie inside the block, so no port arc depends on them.
+* The constraints of each mode name a register's clock pin as the
+  reference of the port budgets. They are meant for timing the block with
+  its netlist, not with the model.
+
+Each view is checked once on the stand-in database, and each check fails
+on its bad input (``make handoff-checks-bad``).
+
+=================================  ============================================================  =======
+Check                              Result on R05                                                 Verdict
+=================================  ============================================================  =======
+GDS cells                          4 bank copies with layout, 17 + 1 SRAM cells placed (empty)   PASS
+LEF read back against the DEF      1,263 pins and 1,519 shapes equal, 844 and 1,350 reserved     PASS
+                                   tracks open, every M8 and M9 supply wire obstructed
+Liberty at SS against the routed   worst difference 1.12 ps in setup, 2.17 ps in hold, clock     PASS
+design, func and shift             insertion within 0.01 ps (limit 5 ps), reset pins not judged
+pin order against the DEF          1,261 rows in order, side, position and layer                 PASS
+rules report, top                  0 trunk pieces, 0 unpadded cells, 0 wires on reserved tracks  PASS
+rules report, bank                 3 trunk pieces below M5 (0.879 um)                            FAIL
+=================================  ============================================================  =======
+
+The Liberty check times every data port of the model in a wrapper and of
+the routed design under the same constraints, with the port budgets
+counted from the clock edge at the port, and compares the slacks. The
+reset pins differ by 383.9 ps (``rst_n``) and 64.8 ps (``rst_reg_n``) for
+the reason given in section Resets. The TT and FF models are not checked.
+
+
+Open items
+----------
+
+These are the open items of sign-off, each with its figure.
+
+=============================  =======================================================================
+Item                           Figure
+=============================  =======================================================================
+top drop, ``VDD``              4.72% (33.0 mV at the header SRAM) against 2.0%, fed only at the bump
+                               sites (R06); a stronger grid reached 2.19% on ``VSS`` but did not
+                               route clean (R07)
+top drop, ``VSS``              6.27% (43.9 mV at the header SRAM) against 2.0% (R06)
+V7 enclosure by M7             1,790 markers at the single-column via stacks of the top's grid
+                               between reserved M7 tracks (R06)
+figures of the top             not recorded until the grid passes the drop limit
+clock trunk of the bank        3 pieces below M5 (0.879 um): a 0.261 um jog at the ``clk`` port on
+                               M4, and M4 pieces of 0.339 and 0.279 um on two tree nets
+cells of the top               the locked figure (34,000) is twice the planned 17,000, so the size
+                               bar allows 51,000; the top synthesizes at 31,311 cells (R06)
+cells of the bank              the locked figure (48,000) is twice the planned 24,000; the bank
+                               synthesizes at 7,068 cells
+=============================  =======================================================================
+
+
+Index entries
+-------------
+
+The released RTL sets ``INDEX_ENTRIES`` to 20. The index holds one entry
+for each open command. When an entry is reused while its command is still
+open, the command moves into the overflow filter, and a query whose
+blocks hold an overflow count answers stall. More entries keep more open
+commands in the index, so fewer queries stall on the filter.
+
+Each entry costs about 500 cells in the query unit, whose compare is the
+critical stage of the top. ``journal_query`` synthesized at 16,158 cells
+with 12 entries, 18,164 with 16 and 20,083 with 20. The setting of 20
+trades about 3,900 cells and a wider compare for a lower stall rate.
+
+The workload bench measured a stall rate of 11.39% of the answers at 12
+entries (R06), with ingress and drain at 100.00%. That figure is a
+placeholder, and the rate at 20 entries comes from the final run.
