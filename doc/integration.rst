@@ -196,10 +196,7 @@ Ports                                   Mode   Clock    Input delay  Output dela
 
 The reset pins carry no budget. Their path to the first synchronizer
 stage is bounded to 1,176 ps instead (section Resets). The scan budgets
-are 40% of the period of the chain's clock. Note that the
-interface note gives 2 ns for the scan ports in shift, where the
-constraints give 4 ns. The chip team should hold the scan ports to 2 ns
-until the two agree.
+are 40% of the period of the chain's clock.
 
 In mode ``func`` the constraints hold ``scan_en`` at 0, and in ``shift`` at
 1. The worst setup slack of the routed top is +26.3 ps in ``func`` and

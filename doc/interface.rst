@@ -155,7 +155,7 @@ Ports                                   Mode   Clock    Input delay  Output dela
 ``rq_*``                                func   clk      590 ps
 ``rs_*``                                func   clk                   590 ps
 ``reg_*``                               func   clk_reg  4 ns         4 ns
-``scan_in``, ``scan_out``               shift  chain    2 ns         2 ns
+``scan_in``, ``scan_out``               shift  chain    4 ns         4 ns
 ``rst_n``, ``rst_reg_n``                any    async    none         
 ``scan_en``                             any    static   none         
 ======================================  =====  =======  ===========  ============
