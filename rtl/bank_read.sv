@@ -80,16 +80,19 @@ module bank_read (
   end
 
   // CHECKS
-  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  // Assertions are armed once a reset has been seen and then left for a full cycle. Gate-level runs
+  // start from any state, and the reset synchronizer can then give a short low pulse ahead of the reset.
   logic [7:0] reset_mark;
+  logic       reset_left;
 
   always_ff @(posedge clk) begin
+    reset_left <= !reset;
     if (reset) begin
       reset_mark <= 8'hA5;
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_mark !== 8'hA5) !(credit_in && !drain_go && (&credit)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_mark !== 8'hA5 || reset_left !== 1'b1) !(credit_in && !drain_go && (&credit)));
 
   // READ ARBITER
   assign drain_go = stream_want[0] && credit_available;

@@ -63,16 +63,19 @@ module bank_stream (
   end
 
   // CHECKS
-  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  // Assertions are armed once a reset has been seen and then left for a full cycle. Gate-level runs
+  // start from any state, and the reset synchronizer can then give a short low pulse ahead of the reset.
   logic [7:0] reset_mark;
+  logic       reset_left;
 
   always_ff @(posedge clk) begin
+    reset_left <= !reset;
     if (reset) begin
       reset_mark <= 8'hA5;
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_mark !== 8'hA5) push |-> !shifted_valid[2]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_mark !== 8'hA5 || reset_left !== 1'b1) push |-> !shifted_valid[2]);
 
   // BEAT COUNTER
   always_ff @(posedge clk) begin

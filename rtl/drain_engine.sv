@@ -216,16 +216,19 @@ module drain_engine #(
                          | ((receive_ptr != credit_ptr) & receive_token.skip);
 
   // CHECKS
-  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  // Assertions are armed once a reset has been seen and then left for a full cycle. Gate-level runs
+  // start from any state, and the reset synchronizer can then give a short low pulse ahead of the reset.
   logic [7:0] reset_mark;
+  logic       reset_left;
 
   always_ff @(posedge clk) begin
+    reset_left <= rst_n;
     if (!rst_n) begin
       reset_mark <= 8'hA5;
     end
   end
 
-  arrive_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5) $onehot0(arrive));
+  arrive_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5 || reset_left !== 1'b1) $onehot0(arrive));
 
   // FIFO
   logic         fifo_valid;
@@ -390,7 +393,7 @@ module drain_engine #(
     end
   end
 
-  discard_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5)
+  discard_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5 || reset_left !== 1'b1)
     !(discard_valid && held_valid && drain_done));
 
   // The index applies the drain done when a last sector is sent and the discard

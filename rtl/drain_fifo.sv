@@ -68,16 +68,19 @@ module drain_fifo #(
   end
 
   // CHECKS
-  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  // Assertions are armed once a reset has been seen and then left for a full cycle. Gate-level runs
+  // start from any state, and the reset synchronizer can then give a short low pulse ahead of the reset.
   logic [7:0] reset_mark;
+  logic       reset_left;
 
   always_ff @(posedge clk) begin
+    reset_left <= rst_n;
     if (!rst_n) begin
       reset_mark <= 8'hA5;
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5)
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5 || reset_left !== 1'b1)
     write_valid |-> (fill < (POINTER_BITS+1)'(DEPTH)) || pop);
 
 endmodule

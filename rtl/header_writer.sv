@@ -78,19 +78,22 @@ module header_writer (
                                       record_crc[31:1], record_crc[0] ^ inject_crc};
 
   // CHECKS
-  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  // Assertions are armed once a reset has been seen and then left for a full cycle. Gate-level runs
+  // start from any state, and the reset synchronizer can then give a short low pulse ahead of the reset.
   logic [7:0] reset_mark;
+  logic       reset_left;
 
   always_ff @(posedge clk) begin
+    reset_left <= rst_n;
     if (!rst_n) begin
       reset_mark <= 8'hA5;
     end
   end
 
-  record_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5)
+  record_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5 || reset_left !== 1'b1)
     record_valid |-> (record_slot == sector_slot));
 
-  report_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5)
+  report_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5 || reset_left !== 1'b1)
     !(report_valid && held_valid));
 
 endmodule

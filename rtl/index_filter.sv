@@ -73,10 +73,13 @@ module index_filter (
   end
 
   // CHECKS
-  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  // Assertions are armed once a reset has been seen and then left for a full cycle. Gate-level runs
+  // start from any state, and the reset synchronizer can then give a short low pulse ahead of the reset.
   logic [7:0] reset_mark;
+  logic       reset_left;
 
   always_ff @(posedge clk) begin
+    reset_left <= rst_n;
     if (!rst_n) begin
       reset_mark <= 8'hA5;
     end
@@ -85,10 +88,10 @@ module index_filter (
   // COUNTER CHECK
   always_ff @(posedge clk) begin
     for (int b = 0; b < 64; b++) begin
-      if (rst_n && reset_mark == 8'hA5 && increment[b] && !decrement[b]) begin
+      if (rst_n && reset_mark == 8'hA5 && reset_left && increment[b] && !decrement[b]) begin
         assert (count[b] != 8'hFF);
       end
-      if (rst_n && reset_mark == 8'hA5 && decrement[b] && !increment[b]) begin
+      if (rst_n && reset_mark == 8'hA5 && reset_left && decrement[b] && !increment[b]) begin
         assert (count[b] != 8'h00);
       end
     end

@@ -80,17 +80,20 @@ module serve_queue #(
   end
 
   // CHECKS
-  // Assertions are armed only once a reset has been seen, because gate-level runs start from any state.
+  // Assertions are armed once a reset has been seen and then left for a full cycle. Gate-level runs
+  // start from any state, and the reset synchronizer can then give a short low pulse ahead of the reset.
   logic [7:0] reset_mark;
+  logic       reset_left;
 
   always_ff @(posedge clk) begin
+    reset_left <= rst_n;
     if (!rst_n) begin
       reset_mark <= 8'hA5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_mark == 8'hA5 && push_valid) begin
+    if (rst_n && reset_mark == 8'hA5 && reset_left && push_valid) begin
       assert (push_count != 5'd0 && push_count <= serve_room);
     end
   end
