@@ -253,4 +253,5 @@ floorplan-check-bad: build/journal_bank/3_place.odb
 		$(PNR_BATCH) scripts/check_floorplan.tcl > build/journal_bank/floorplan_bad_check.log 2>&1
 	grep -F "FAIL pin rd_credit is on north, not east" build/journal_bank/floorplan_bad.rpt
 	grep -F "FAIL u_sram1.u_macro is MY, not R0" build/journal_bank/floorplan_bad.rpt
+	grep -F "FAIL clock pin clk is on M4, not on a trunk layer (M5 M6)" build/journal_bank/floorplan_bad.rpt
 include flow/top.mk

@@ -177,6 +177,41 @@ foreach term [$block getBTerms] {
 }
 note "pins: $pins signal pins, $misplaced off their side"
 
+# BANK CLOCK PIN
+# The bank's clock pin starts its trunk, so it lies on a trunk layer, centred on a routing track
+# of that layer that is not a reserved one.
+if {$level eq "journal_bank"} {
+    set clock_term [$block findBTerm clk]
+    set clock_boxes {}
+    if {$clock_term ne "NULL"} {
+        foreach pin [$clock_term getBPins] {
+            lappend clock_boxes {*}[$pin getBoxes]
+        }
+    }
+    if {[llength $clock_boxes] != 1} {
+        fail "clock pin clk has [llength $clock_boxes] shapes, not 1"
+    } else {
+        set box [lindex $clock_boxes 0]
+        set layer [$box getTechLayer]
+        set layer_name [$layer getName]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set centre [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        set grid [$block findTrackGrid $layer]
+        if {$layer_name ni $product_clock_layers(bank)} {
+            fail "clock pin clk is on $layer_name, not on a trunk layer ($product_clock_layers(bank))"
+        } elseif {$grid eq "NULL" || $centre ni [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]} {
+            fail [format "clock pin clk at %.3f um is off the %s tracks" [um $centre] $layer_name]
+        } elseif {[info exists product_reserved($layer_name)]} {
+            lassign $product_reserved($layer_name) axis offset period pitch
+            set origin [expr {$axis eq "y" ? [$die yMin] : [$die xMin]}]
+            if {($centre - $origin - round($offset * $dbu)) % round($period * $dbu) == 0} {
+                fail [format "clock pin clk at %.3f um is on a reserved %s track" [um $centre] $layer_name]
+            }
+        }
+        note [format "clock pin: clk on %s at %.3f um" $layer_name [um $centre]]
+    }
+}
+
 # MACROS
 proc centre_of {inst} {
     set box [$inst getBBox]
