@@ -51,8 +51,8 @@ if {[$m4_grid getNumGridPatternsY] != 1} {
     error "expected one M4 track pattern in y"
 }
 lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
-set clock_box [[[$block findInst u_bank0] findITerm clk] getBBox]
-set bank_track [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+set data_box [[[$block findInst u_bank0] findITerm {rt_data[0]}] getBBox]
+set bank_track [expr {([$data_box yMin] + [$data_box yMax]) / 2}]
 set shift [expr {($bank_track - $m4_origin) % $m4_step}]
 set header_y [expr {$header_y + [ord::dbu_to_microns $shift]}]
 if {$header_y + $header_height > $height} {
@@ -72,13 +72,16 @@ foreach inst [$block getInsts] {
 # copies put them 8 or 24 nm off the top's M4 tracks, where the router finds no access. No
 # origin that keeps the reserved M6 tracks aligned can fix that, so over the height of each
 # bank's pins, and of the header SRAM's beside them, the top's M4 tracks follow the pins instead.
-# M4 pin rows of the blocks and SRAMs, {first last} in dbu, merged where they share tracks
+# M4 pin rows of the blocks and SRAMs, {first last} in dbu, merged where they share tracks; the
+# bank's clock pin lies on M6 and takes no part.
 set rows {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set centres {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin_box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        if {[$pin_box getTechLayer] ne $m4} continue
         set box [$iterm getBBox]
         lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
     }
