@@ -128,9 +128,19 @@ bank_save = cp $(journal_bank_RESULTS)/$(1).odb $(journal_bank_RESULTS)/$(1).sdc
 		$(call pnr_script,flow/export_stage.tcl,$(BANK)/$(1).def.log)
 bank_restore = mkdir -p $(journal_bank_RESULTS) && cp $(BANK)/$(1).odb $(BANK)/$(1).sdc $(journal_bank_RESULTS)/
 
+# $(call extract_stage,PATH,LEFS) extracts PATH.def into PATH.spef with the open extractor, which is
+# the one sign-off uses.
+extract_stage = STAGE_LEFS="$(2)" STAGE_DEF=$(1).def STAGE_SPEF=$(1).spef PLATFORM_DIR=$(PRODUCT_PLATFORM) \
+	openroad -exit -no_splash -threads $(TOOL_THREADS) flow/extract_parasitics.tcl > $(1)_extract.log 2>&1 \
+	|| { tail -20 $(1)_extract.log; exit 1; }
+BANK_LEFS = $(addprefix $(PRODUCT_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
 # $(call bank_report,STAGE,PARASITICS)
-bank_report = STAGE_DB=$(BANK)/$(1).odb STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(BANK_SRAM_LIB)" STAGE_CORNERS="slow fast" \
-	STAGE_PARASITICS=$(2) STAGE_GUIDES=$(journal_bank_RESULTS)/route.guide STAGE_REPORT=$(BANK)/$(1)_timing.rpt \
+bank_report = $(if $(filter extracted,$(2)),$(call extract_stage,$(BANK)/$(1),$(BANK_LEFS)) &&) \
+	STAGE_DB=$(BANK)/$(1).odb STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(BANK_SRAM_LIB)" STAGE_CORNERS="slow fast" \
+	STAGE_PARASITICS=$(2) STAGE_GUIDES=$(journal_bank_RESULTS)/route.guide STAGE_SPEF=$(BANK)/$(1).spef \
+	STAGE_REPORT=$(BANK)/$(1)_timing.rpt \
 	PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=bank \
 	$(call pnr_script,flow/stage_report.tcl,$(BANK)/$(1)_timing.log); head -4 $(BANK)/$(1)_timing.rpt
 

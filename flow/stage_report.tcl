@@ -14,14 +14,8 @@ proc annotate {parasitics} {
             estimate_parasitics -global_routing
         }
         extracted {
-            set spef [file rootname $::env(STAGE_REPORT)].spef
-            if {![info exists ::extracted]} {
-                extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-                write_spef $spef
-                set ::extracted 1
-            }
             foreach corner $::env(STAGE_CORNERS) {
-                read_spef -corner $corner $spef
+                read_spef -corner $corner $::env(STAGE_SPEF)
             }
         }
         default {

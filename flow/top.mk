@@ -15,10 +15,16 @@ top_save = cp $(journal_RESULTS)/$(1).odb $(journal_RESULTS)/$(1).sdc $(TOP)/ &&
 top_restore = cp $(TOP)/$(1).odb $(TOP)/$(1).sdc $(journal_RESULTS)/
 
 # $(call top_report,STAGE,PARASITICS,CLOCKS)
-top_report = STAGE_DB=$(TOP)/$(1).odb TOP_SDC=constraints/journal.sdc \
+# Routed stages are timed on the open extractor's SPEF of the stage DEF, which is what sign-off
+# times. The router's own extraction reads about 7% more capacitance.
+TOP_LEFS = $(addprefix $(PRODUCT_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_SRAM_1x_220121a.lef \
+	fakeram_256x128.lef fakeram_256x64.lef) build/journal_bank/views/journal_bank.lef
+top_report = $(if $(filter extracted,$(2)),$(call extract_stage,$(TOP)/$(1),$(TOP_LEFS)) &&) \
+	STAGE_DB=$(TOP)/$(1).odb TOP_SDC=constraints/journal.sdc \
 	STAGE_SLOW_LIBS="$(SRAM_LIBS) $(TOP_BANK_SLOW_LIB)" STAGE_FAST_LIBS="$(SRAM_LIBS) $(TOP_BANK_FAST_LIB)" \
 	STAGE_PARASITICS=$(2) STAGE_CLOCKS=$(or $(3),propagated) STAGE_GUIDES=$(journal_RESULTS)/route.guide \
-	STAGE_REPORT=$(TOP)/$(1)_report.rpt PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=top SIGNOFF_MODE=func \
+	STAGE_SPEF=$(TOP)/$(1).spef STAGE_REPORT=$(TOP)/$(1)_report.rpt PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=top SIGNOFF_MODE=func \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	$(call pnr_script,flow/top_report.tcl,$(TOP)/$(1)_report.log); head -4 $(TOP)/$(1)_report.rpt
 

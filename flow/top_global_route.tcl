@@ -4,11 +4,14 @@ source $::env(PRODUCT_PADDING_TCL)
 # and over the banks with 12,000 buffers, which no limit asks for and which overflowed the arms.
 set_signoff_parts -noise_cures 0
 
-# The platform keeps a quarter of every layer back for the detailed router. At the top a few
-# dozen gcell edges stay one track over that where the banks' buses pass the SRAMs and the
-# arms, all with free tracks, while the router's own estimate of what it can fill peaks at
-# 104% there. On M2 to M7 a fifth is kept back instead.
+# The platform keeps a quarter of every layer back for the detailed router. At the top a fifth
+# is kept back on M2 to M4, which carry the pins of the cells, SRAMs and banks. M5 to M7 carry
+# no pins, and the router already leaves their reserved clock tracks out, so they are not cut.
+# A cut there rounds a whole track off every gcell edge that macros or stacks leave with only a
+# few tracks. Over the header SRAM, whose VDD stacks take three of every nine M6 signal tracks in
+# three columns, that was where most of the top's overflow sat.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+set_global_routing_layer_adjustment M5-M7 0
 
 # CLOCK TRUNK LAYERS
 # The global router keeps trunk nets on M6 and M7, and the detailed router is held to them too,

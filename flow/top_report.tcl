@@ -37,8 +37,9 @@ switch $parasitics {
         estimate_parasitics -global_routing
     }
     extracted {
-        estimate_parasitics -placement
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(STAGE_SPEF)
+        }
     }
     default {
         error "unknown parasitics $parasitics"
@@ -49,6 +50,13 @@ switch $parasitics {
 read_sdc $::env(TOP_SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+}
+
+# A set_load read after the SPEF is timed wrongly until the SPEF is read once more.
+if {$parasitics eq "extracted"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(STAGE_SPEF)
+    }
 }
 
 # CELLS
