@@ -643,6 +643,21 @@ bank tree towards its share. The bank's clock pin sits on its column edge
 near the die's centre line, and the bank trunk runs from it on M6 towards
 the SRAM pairs and on M5 along them.
 
+* The bank's ``clk`` pin is on M6, 1.168 um from the bank's south edge in
+  the R0 view, 0.032 um wide and 0.24 um deep. It is the middle free track
+  of the fifth reserved period, just north of the first pair of M6 supply
+  straps. Reserved tracks of the bank fall on reserved tracks of the top
+  in every orientation, so the pin is on a free track at the top too, at
+  y = 117.648 um in the north banks and y = 98.192 um in the south banks.
+  The top's M6 trunk ends on it without leaving its trunk layers. The
+  data, control and scan pins stay on M4.
+* Every cell pin on a bank trunk net (tree buffers and the clock gates
+  that drive a subtree) keeps one M5 pitch (0.048 um) clear of the M5
+  tracks that the supply strap pairs block. Without that clearance the
+  via stack from the pin runs along M4 past the straps, for up to
+  0.34 um. The clock tree step moves such cells sideways by whole sites
+  once the tree is built and again after the timing repair.
+
 
 Power
 -----
