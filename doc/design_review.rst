@@ -8,6 +8,10 @@ against the requirements, and M-1 and M-2 from the protocol models. Each
 fix is now part of the specification, and each finding names the bench
 run, model case or sign-off check that covers it. DR-1 to DR-11, the
 three R2 findings and the two M findings are serious, the rest minor.
+Findings S-1 to S-7 are mutants that survive the bench. S-1 to S-6 lie in
+logic whose change the journal can never produce or no port shows, as
+worked through below the table, so no bench run can kill them and the
+design stays as it is. S-7 is open as a miss of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +212,175 @@ three R2 findings and the two M findings are serious, the rest minor.
        bank has reported. A partial sector keeps its slot without a
        report.
      - ``model/ring.m``, ``test=ring`` (R-1)
+   * - S-1
+     - (Third bank-stream entry)
+       ``bank_stream`` keeps an active sector and two waiting ones, and a
+       mutant in the third entry (``entry_valid[2]``, ``entry_slot[2]``)
+       survives the bench.
+     - minor
+     - None. The third entry can never be written from the top, as worked
+       through below. The bank keeps it because its interface allows two
+       waiting requests.
+     - this argument
+   * - S-2
+     - (Write skid drop on an idle bus)
+       With ``in_valid`` taken as high in the drop term of ``bank_write``,
+       a held beat is dropped whenever the shared write bus shows beat 0 in
+       a cycle without a write for this bank.
+     - minor
+     - None. The dropped beat always belongs to a discarded or reset sector,
+       whose slot is rewritten in full before any read.
+     - this argument
+   * - S-3
+     - (``rd_ready`` during the bank reset)
+       The reset value of a stream's ``ready`` inverted, so ``rd_ready`` is
+       high while the bank's internal reset is asserted.
+     - minor
+     - None. The top has nothing to request in those cycles.
+     - this argument
+   * - S-4
+     - (``cr_valid`` without reset)
+       ``cr_valid`` in ``bank_write`` loses its reset and can pulse once at
+       the bank's first reset edge.
+     - minor
+     - None. The top is already in reset at that edge.
+     - this argument
+   * - S-5
+     - (Return data gate held open)
+       The enable of ``u_return_gate`` in ``bank_read`` stuck on, so
+       ``rt_data`` loads in every cycle.
+     - minor
+     - None. The only output that shows it is ``rs_data`` while
+       ``rs_data_valid`` is low, which the interface note leaves without
+       meaning.
+     - this argument
+   * - S-6
+     - (Commit of a live entry by another entry's number)
+       ``commit_select`` of one entry stuck on (entry 17 in the last run),
+       so that entry sees every commit pulse.
+     - minor
+     - None. The entry takes a commit only with its own sequence number,
+       and no two live commands share one.
+     - this argument
+   * - S-7
+     - (Held access one cycle early)
+       ``acc_valid`` of the bridge's core side loses its reset. An access
+       held through a core reset is then performed in the first core cycle
+       after it and again in the second.
+     - minor
+     - None in the design. No register shows the difference, so the bench
+       misses it.
+     - open, no port shows it
+
+Surviving mutants
+-----------------
+
+Third bank-stream entry
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A request to bank b's stream s leaves the request mux at edge t, when
+``rd_valid`` is registered, and ``quiet`` of that stream is set to 2. The
+bank registers the pin at edge t+1 and pushes the request into the stream at
+edge t+2, and ``ready`` is loaded at that same edge from the state after the
+push. The mux offers the stream again only once ``quiet`` is back to zero, so
+the next request of the stream can leave at edge t+3 at the earliest, and
+its decision is made in the cycle after edge t+2. It therefore sees
+``rd_ready`` with the request of edge t already in the queue. No request is
+ever on its way while the mux decides, and ``rd_ready`` is high only when at
+most the active entry is valid, so every push lands in entry 0 or 1.
+
+Worked case: with the active sector in entry 0 and ``rd_ready`` high, the
+drain sends a request at edge 10. It enters entry 1 at edge 12 and
+``rd_ready`` falls after edge 12. The stream is quiet for edges 11 and 12, so
+the mux looks again in the cycle after edge 12 and finds ``rd_ready`` low.
+The next request leaves only after the active sector has popped and entry 1
+has moved to entry 0, which raises ``rd_ready`` again. ``shifted_valid[2]``
+is never set before a push, as the stream's own assertion states, and entry
+2 is never written. The comment in ``bank_stream`` allows for one request on
+its way besides the one that ``ready`` admits, which the mux's gap of 2 cycles
+rules out. A reset empties the mux and the streams, and the streams' inputs
+clear on the bank's reset pin, so no request survives a reset either.
+
+Write skid drop on an idle bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks share ``wr_slot``, ``wr_beat`` and ``wr_data``, and only
+``wr_valid`` is per bank. The framer drives the beat field in every cycle.
+While a sector is open and the framer waits for its next beat, the field
+shows that next beat, which is 0 only after beat 15. A held beat lives for
+exactly one cycle (the assertion in ``bank_write``). So the mutant drops
+beat b of bank j only when the bus cycle after it carries beat 0 of another
+bank's sector, or no write with beat field 0. For b below 15 both mean that
+the sector did not continue: the command ended early at beat b, which is a
+framing error, or a core reset cut it. Either way the sector is discarded. Its slot is skipped by the drain,
+named by no index entry and never served, and its next owner writes all 16
+beats before the CRC report that allows any read of it. With b equal to 15
+the drop term is false in the design and in the mutant alike.
+
+``rd_ready`` during the bank reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top hands the banks a registered copy of its synchronized core reset,
+and a bank's internal reset is its pin delayed by one cycle. A bank is
+therefore in reset from 2 edges after the top's own flops to 2 edges after
+they leave reset. The mutant makes ``rd_ready`` high in that window. While
+the top is itself in reset its request mux sends nothing. In the two cycles
+after the top leaves reset the ring is empty, and a request needs a
+committed sector, which takes at least a 16-beat sector and its commit.
+
+``cr_valid`` without reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without its reset, ``cr_valid`` takes ``sector_done`` at every edge. During
+the bank's reset ``write_valid`` is cleared at the first reset edge, so the
+two differ only at that first edge, when a beat 15 was still in the write
+register. That edge is 2 edges after the top's own reset took hold, and the
+commit tracker is held in reset and drops the report. At release both are
+0. The same holds at power-up.
+
+Return data gate held open
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_return_gate`` enables ``rt_data`` only for a returned beat. Held open,
+``rt_data`` follows the SRAM read mux in every cycle, and only cycles
+without ``rt_valid`` differ. The drain FIFO writes ``rt_data`` only with
+``rt_valid``, and the CRC engines read the mux, not ``rt_data``. The serve
+engine loads ``rs_data`` from the active bank's ``rt_data`` in every cycle,
+so ``rs_data`` differs in cycles with ``rs_data_valid`` low. The interface
+note states that ``rs_data`` has no meaning while its valid is low and is
+not held between beats, so a bench may not require any value there. The
+gate is a power-saving enable, and sign-off's proof cannot replace the
+mutant only because ``rs_data`` is a port.
+
+Commit of a live entry by another entry's number
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry takes a commit pulse only when the pulse's sequence number equals
+its own after the allocation of the same edge. A commit names command C in
+entry e with sequence q. With ``commit_select`` of entry 17 stuck on, entry
+17 commits only if it holds a valid command with sequence q. Sequence
+numbers are 8 bits wide and at most 128 commands are live, because each
+holds a slot, so only C has q, and C sits in entry e alone. For e equal to
+17 the mutant is the design. For any other e, entry 17 holds another live
+command, or a command allocated at that edge, and its sequence differs. An
+evicted C commits nowhere in the design and nowhere in the mutant, because
+entry 17 is not its entry or has been rewritten. A core reset clears every
+entry and restarts the sequence, so the argument holds after it too.
+
+Held access one cycle early
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request level stays high through a core reset, and the core side sits
+in ``CORE_IDLE`` while it is reset. Without its reset ``acc_valid`` follows
+``request_seen`` in every reset cycle, so it is high in the first core cycle
+and, after the move to ``CORE_BUSY``, in the second. The access is
+performed twice, one cycle apart, and the bridge returns the data of the
+first. The interface note asks only that the held access be performed once
+after the reset and that a write performed again is in effect once. Every
+register holds its reset value across those two cycles, since no unit has
+an event before the first query (sampled at edge R+2) or the first beat (edge
+R+3). A repeated ``ERROR_INJECT`` write could corrupt two sectors only if a
+sector record were written between the two, which cannot happen that early.
+A bench could tell the two apart only by the exact cycle in which a held
+``CONTROL`` write turns ``in_tready`` off, which the interface note does not
+fix, so we leave it as a miss rather than test a cycle the note leaves open.

@@ -180,14 +180,22 @@ Ring
 Ring occupancy at full rate. The worst case is a stream of 64-sector
 commands. The slot of a command's first sector is held while the whole
 command arrives (64 x 16 = 1,024 cycles), while the last sector lands and
-commits (L_c, 6 to 9 cycles), while the drain starts the sector (L_d,
-from the latency table) and while the sector itself leaves (16
-cycles), plus one cycle to free. With L_c + L_d about 20 cycles that is
-about 1,061 cycles, or 66 slots at one slot every 16 cycles. Shorter
-commands hold fewer. The ring then has 62 free slots, and the ingress may
-need 3 of them before ``in_tready`` falls, which leaves a margin of about
-60 slots, or about 960 cycles during which the tail can stand still before
-the ingress has to wait.
+commits (L_c), while the drain starts the sector (L_d) and while the sector
+itself leaves (16 cycles), plus one cycle to free. The bench measures both
+latencies on every command that commits with the drain idle. L_d, from the
+edge at which the commit record is written to the edge at which the first
+drain beat can transfer, is 19 cycles on every such command (81 commands
+of the workload and random runs, under random and one-in-eight
+``dr_ready``, random reads and a command written behind each commit). L_c
+is at most 7 cycles measured, and we keep the stated 9. The hold is then
+1,024 + 9 + 19 + 16 + 1 = 1,069 cycles, or 67 slots at one slot every 16
+cycles. The ring has 61 free slots, and the ingress may need 3 of them
+before ``in_tready`` falls, which leaves a margin of 58 slots, or 928 cycles
+during which the tail can stand still before the ingress has to wait. The
+slot count stays at 67 for any L_c + L_d up to 31 cycles, so a drain start
+a few cycles later than measured leaves the margin unchanged. The bench
+fails the workload and random runs when L_d exceeds 19 or L_c exceeds 9
+cycles.
 
 Index
 ~~~~~
@@ -274,7 +282,7 @@ Each sector takes 32 cycles, and the last of 24 ends after
 sector adds the one-cycle way slip, at most 24 cycles in all, and the
 first request and return add about 8, so every served sector ends within
 about 800 cycles of its answer (the interface note states 850). This is
-below the ring margin of about 960 cycles, so reads never slow the
+below the ring margin of 928 cycles, so reads never slow the
 writes. With the architecture plan's limit of 32 sectors the same pattern
 takes 32 x 32 = 1,024 cycles, longer than the margin.
 
@@ -383,11 +391,12 @@ first beat to the command header written             3 (edge a+3)
 write beat on the bank pins to ``cr_valid``          3, or 4 if it waited for
                                                      its way
 last sector record written to commit                 1
-last beat of a command to commit (L_c)               about 6 to 9
+last beat of a command to commit (L_c)               6 to 9 (at most 7
+                                                     measured)
 ``rd_valid`` to the first ``rt_valid``               6 at the earliest
 query sampled to ``rs_valid`` seen                   5
-commit to the first drain beat offered (L_d)         not measured, about 15
-                                                     by the stages above
+commit to the first drain beat offered (L_d)         19 (measured on 81
+                                                     commands, no spread)
 ===================================================  =========================
 
 The latencies that depend on the SRAM timing model are estimates.
@@ -729,11 +738,14 @@ Run                                              Covers
                                                  stage of the query pipeline; overflow release by the original
                                                  range; model cases I-1 to I-4
 ``+test=serve``                                  serve holds under full-rate writes with reads of committed
-                                                 ranges and of the oldest sector, alternating-bank reads; clip
-                                                 to room
+                                                 ranges and of the oldest sector, alternating-bank reads with
+                                                 the longest hold checked against the 928-cycle ring margin
+                                                 (762 measured); clip to room
 ``+test=framing``                                early, late, zero and oversize counts, each followed by good
                                                  commands; discards detected while the drain sends, so that
-                                                 a discard meets the done of a last sector
+                                                 a discard meets the done of a last sector; a late
+                                                 ``in_tlast`` followed by six one-beat discards, whose records
+                                                 must wait for the CRC report
 ``+test=crc``                                    ``ERROR_INJECT`` on a drained and on a served sector
 ``+test=registers``                              every register, clear against increment, RW1C against a new
                                                  error, indirect SRAM reads
@@ -897,13 +909,10 @@ runs given:
 Open points
 -----------
 
-* The top's own logic is about 30,000 cells against the planned 17,000,
-  at the smallest legal ``INDEX_ENTRIES``. It is inside the locked
-  ceiling of 34,000 with little room left for scan and repair.
+* The top's own logic is 37,053 cells at 20 entries against the planned
+  17,000, which no legal ``INDEX_ENTRIES`` reaches (section Sizes).
 * Bursts of short framing-error commands can lower ``in_tready``
   (section Ring), which the architecture plan does not allow.
 * An update taken at the answer edge does not turn a serve into stall
   (section Query pipeline), where the architecture plan asks for stall on
   any change after the compare. The served data is correct.
-* L_d, the time from commit to the first drain beat offered, is not yet
-  measured. The ring occupancy above uses an estimate.
