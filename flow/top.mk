@@ -2,7 +2,7 @@
 # Each stage starts from the database that the stage before saved, and is redone only when the
 # content of its own inputs changes.
 TOP = build/journal
-TOP_BACKEND = flow/journal/backend.mk
+TOP_BACKEND = flow/journal/backend.mk tools/top_backend.mk
 TOP_BANK_SLOW_LIB = $(firstword $(wildcard build/journal_bank/views/journal_bank_slow.lib) build/journal_bank/views/journal_bank.lib)
 TOP_BANK_FAST_LIB = $(firstword $(wildcard build/journal_bank/views/journal_bank_fast.lib) build/journal_bank/views/journal_bank.lib)
 top_backend = $(call orfs,journal,backend)
@@ -46,7 +46,7 @@ $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 
 # global route, judged before the detailed route
 $(TOP)/grt.stamp: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_BACKEND) $(PRODUCT_PLATFORM)/fastroute.tcl flow/top_global_route.tcl -- $(TOOL_THREADS)
+	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_BACKEND) $(PRODUCT_PLATFORM)/fastroute.tcl flow/top_global_route.tcl tools/top_global_route.tcl -- $(TOOL_THREADS)
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	rm -f $(TOP)/5_* $(TOP)/6_*
@@ -58,7 +58,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 
 # detailed route and filler cells
 $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_BACKEND) flow/top_routed_timing.tcl constraints/journal.sdc -- $(TOOL_THREADS)
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_BACKEND) tools/top_routed_timing.tcl constraints/journal.sdc -- $(TOOL_THREADS)
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	rm -f $(TOP)/5_route.* $(TOP)/6_*

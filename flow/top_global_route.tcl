@@ -1,17 +1,15 @@
 source $::env(PRODUCT_PADDING_TCL)
 
-# Noise cures stay off: with them repair_design sharpened the edges of some 10,000 nets into
-# and over the banks with 12,000 buffers, which no limit asks for and which overflowed the arms.
-set_signoff_parts -noise_cures 0
-
 # The platform keeps a quarter of every layer back for the detailed router. At the top a fifth
-# is kept back on M2 to M4, which carry the pins of the cells, SRAMs and banks. M5 to M7 carry
-# no pins, and the router already leaves their reserved clock tracks out, so they are not cut.
+# is kept back on M2, where the cells' pins are reached, and a tenth on M3 and M4, which carry
+# only the pins of the SRAMs, the banks and the top's west and east edges. M5 to M7 carry no
+# pins, and the router already leaves their reserved clock tracks out, so they are not cut.
 # A cut there rounds a whole track off every gcell edge that macros or stacks leave with only a
 # few tracks. Over the header SRAM, whose VDD stacks take three of every nine M6 signal tracks in
 # three columns, that was where most of the top's overflow sat.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
 set_global_routing_layer_adjustment M5-M7 0
+set_global_routing_layer_adjustment M3-M4 0.10
 
 # CLOCK TRUNK LAYERS
 # The global router keeps trunk nets on M6 and M7, and the detailed router is held to them too,

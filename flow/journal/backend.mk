@@ -23,14 +23,13 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_routed_timing.tcl
 export TOP_SETUP_MARGIN = 10
 export TOP_HOLD_MARGIN = 5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export OR_SEED = 1
+include $(PROJECT_DIR)/tools/top_backend.mk
 
 # FINAL
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/journal_bank/6_final.gds
