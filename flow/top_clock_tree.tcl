@@ -64,6 +64,35 @@ foreach entry $::top_sram_clocks {
         [ord::dbu_to_microns $best_distance] [get_full_name $buffer]]
 }
 
+# PORT BUFFERS
+# A scan chain that ends on a flop with functional loads leaves its scan output on a shared
+# net. Such an output gets a buffer of its own next to its pin, as every switching port must.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set inset [ord::microns_to_dbu 2.0]
+set index 0
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "OUTPUT" || [$term getSigType] ne "SIGNAL"} continue
+    set net [$term getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} continue
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
+    set port_net [odb::dbNet_create $block port_net_$index]
+    $term disconnect
+    $term connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin [$term getBBox]
+    set x [expr {min(max([$pin xMin], [$die xMin] + $inset), [$die xMax] - $inset - [$port_buffer getWidth])}]
+    set y [expr {min(max([$pin yMin], [$die yMin] + $inset), [$die yMax] - $inset - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+    puts "port buffer on [$term getName]"
+}
+global_connect
+
 # CONSTRAINTS BEHIND THE TREE
 # The port delays count from the mean arrival at the registers, which exists only once the tree
 # is built, so the constraints are read again before any repair.
