@@ -675,21 +675,141 @@ The top's grid is on M8 and M9 only and is fed at the chip's bump sites on
 M9, declared as power sources. It joins each bank's M6 supply pins by via
 stacks. Bank grids end on M6. Supply shapes stay off the reserved tracks.
 
-The static drop budget of 2.5% of 0.63 V is 15.75 mV, split as 2.0%
-(12.6 mV) for the top and 0.5% (3.15 mV) for a bank, since the drops add.
+The static drop budget is 2.5% per rail, split as 2.0% for the top and
+0.5% for a bank, since the drops add. Sign-off judges the drop at the power
+corner's 0.7 V, where 2.0% is 14.0 mV and 0.5% is 3.5 mV. The currents
+below are taken at 0.63 V, which gives the larger current.
 
 ==================  =============================  ===============  ==========
 Level               Power (estimate)               Current          Budget
 ==================  =============================  ===============  ==========
-bank                4 x 4 mW SRAM + 7.2 mW logic   37 mA            3.15 mV
+bank                4 x 4 mW SRAM + 7.2 mW logic   37 mA            0.5%
 top own             4 + 2.5 mW SRAM + 30 mW logic  58 mA
-top grid, total     130 mW                         205 mA           12.6 mV
+top grid, total     146.5 mW (R06, estimate)       232 mA           2.0%
 ==================  =============================  ===============  ==========
 
 The logic figures assume 1 uW per cell at 850 MHz and are replaced by the
 power analysis on the workload run's activity. The SRAM figures are the
 stated 4 mW per 256x128 and 2.5 mW per 256x64 macro.
 
+The grid is fed only at the chip's bumps: a 43.2 um array of 16 um pads,
+8 columns by 5 rows, with VDD and VSS on alternate sites. Each net has 20
+bumps on a diagonal lattice, one bump for every 2 x 43.2 x 43.2 =
+3,732 um2 of die, so each bump carries 11.6 mA.
+
+Resistance
+~~~~~~~~~~
+
+=====  =====================================  ==============
+Layer  Extraction rules (at 0.04 um width)    Sign-off
+=====  =====================================  ==============
+M8     8.4 ohm/um, 0.336 ohm/sq               0.40 ohm/sq
+M9     8.9 ohm/um, 0.356 ohm/sq               0.40 ohm/sq
+V4     11.8 ohm a cut                         11.8 ohm
+V6     8.2 ohm a cut                          8.2 ohm
+V7     8.2 ohm a cut                          8.2 ohm
+V8     6.3 ohm a cut                          6.3 ohm
+=====  =====================================  ==============
+
+We size the grid with 0.4 ohm/sq on both layers, the larger of the two.
+
+Why the old grid failed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The old grid had M9 straps of 1.2 um on an 8.192 um pitch per net (14.6% of M9 per net) and
+M8 only over the rails of the column and the arms. Over the banks, which draw 126 of the
+146.5 mW, current could only run north to south on M9. A strap under a pad is fed every
+86.4 um, since the bumps of one net alternate down a column, and a strap between pad columns
+is not fed at all. With the bank's load of about 4.0 uA/um2 on an 8.192 um stripe, a fed strap
+alone drops 0.033 mA/um x 43.2^2 / 2 x 0.33 ohm/um = 10 mV, and the unfed straps lean on the
+bank's own M6 grid. That matches the 33 mV (VDD) and 43.9 mV (VSS) of the last sign-off.
+
+Straps
+~~~~~~
+
+A mesh of M9 north to south and M8 east to west, with about equal sheet resistance in both
+directions, spreads each bump's current radially. For a disc of radius b around a bump, fed
+from a contact of radius r0 and loaded uniformly, the drop is
+
+  dV = I R / (2 pi) x (ln(b / r0) - (1 - r0^2 / b^2) / 2)
+
+where R is the mesh's sheet resistance per net. With b = sqrt(3,732 / pi) = 34.5 um and
+r0 = 6 um (the feed points span 12 um of each strap under a pad), the bracket is 1.26, and
+dV = 11.6 mA x R x 0.20.
+
+* M9 carries 3.0 um straps, alternating VDD and VSS every 4.096 um, so 8.192 um per net
+  (36.6% of M9 per net, R = 0.4 / 0.366 = 1.09 ohm/sq). The 1.096 um gap keeps the 1 um
+  spacing of M9 straps over 1 um wide, so 3.096 um is the widest strap this step allows.
+  The straps are centred 1.024 um from the feed points of the sign-off configuration, so that
+  every feed point lies 0.476 um inside a strap of its net.
+* M8 carries 0.2 um straps over every rail (0.27 um pitch, so 0.54 um per net, 37% per net,
+  R = 1.08 ohm/sq), over every supply pin of a bank or an SRAM, and between a bank's pins at
+  0.27 to 0.30 um. The 0.2 um width leaves the 0.04 um M8 spacing between the nets and stays
+  far below the 2 um maximum width. The straps over a macro reach 1.9 um into its 2 um halo,
+  onto the M9 straps that also cross the rows beside it, so that the macro's M8 is joined to
+  the rows' M8.
+* Every crossing of an M8 and an M9 strap of one net has an array of V8 cuts at the 0.114 um
+  pitch, 2 x 26 on a full crossing (0.12 ohm).
+
+With R = 1.09 ohm/sq the lateral drop is 11.6 mA x 1.09 x 0.20 = 2.5 mV. The banks draw about
+1.3 times the average current density, which brings the worst lateral drop to about 3.3 mV.
+
+Stacks
+~~~~~~
+
+The stacks below M8 have one column of cuts, so that each M6 and M7 pad stays on one free
+track. Sign-off feeds each supply pin of a macro at the pin's middle, so the stacks nearest
+that point carry most of the pin's current.
+
+* Each bank's M6 pins (19 per net, 0.16 um tall) meet single-column stacks under every M9
+  strap of their net, about 266 a net and bank. At 50 mA a bank each stack carries 0.19 mA
+  through one V6 cut and two V7 cuts (12.3 ohm), which is 2.3 mV.
+* Every M4 stripe of an SRAM has a stack under each M9 strap of its net, and each stack is
+  copied 1.536 um to either side (two M5 pitches and six reserved M7 periods, so the copies
+  stay on free tracks). A stack from V4 to V7 is 40 ohm. With five or six stacks a stripe,
+  one of them within 0.1 um of the middle for VDD, a stripe's 0.063 mA costs under 2 mV.
+* Rails have a stack under every second M9 strap of their net, every 16.4 um, and the first
+  and last stack of every piece of rail stay, so no rail end lies more than 8.2 um from one.
+  A stack from V2 to V7 is 74 ohm, which at 60 uA is 4.5 mV. This is the largest term left
+  beside the SRAMs.
+* Every V7 of the grid has 11 nm of M7 along its track (rule V7.M7.EN.1).
+
+Totals
+~~~~~~
+
+==========================  ==================  =========
+Part                        Estimate            Budget
+==========================  ==================  =========
+M9 and M8 mesh (banks)      3.3 mV
+Bank stacks                 2.3 mV
+Sum at a bank               5.6 mV (0.8%)       14.0 mV
+==========================  ==================  =========
+
+Solves
+~~~~~~
+
+The drop solve of the placed top is fed at the sign-off's feed points, with 0.4 ohm/sq on M8
+and M9, 0.7 V and the last sign-off's powers (31.44 mW a bank, 2.43 mW an SRAM, 15.9 mW of
+cells spread by area):
+
+==========================================  ======  ======  =================
+Grid                                        VDD     VSS     Worst place
+==========================================  ======  ======  =================
+old grid (1.2 um M9, M8 on rails)           4.95%   4.96%   header SRAM
+3.0 um M9, M8 mesh, V8 arrays               2.13%   2.10%   header SRAM
+as above, macro M8 joined to the rows       1.23%   1.33%   commit log SRAM
+as above, SRAM stacks on every stripe       0.97%   0.99%   banks
+==========================================  ======  ======  =================
+
+In the last grid the banks drop 0.97% (VDD) and 0.99% (VSS), and the SRAMs 0.83%. Taking the
+banks' power out moves the SRAMs and the column by under 0.1 mV, since the mesh carries the
+banks' current to their own bumps.
+
+Sign-off's drop check on the routed layout gave 1.53% on VDD (10.7 mV at the header SRAM) and
+1.17% on VSS (8.21 mV in the west arm). That run, with only the power and drop checks, gave
+the banks no power, so the banks' own drop is the solve's 0.97% and 0.99%. Sign-off reads the
+rails and the SRAMs harder than the solve: the cells beside the header SRAM drop 9.6 mV there,
+most of it in the rail stacks.
 
 Product rules
 -------------

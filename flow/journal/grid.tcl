@@ -7,8 +7,8 @@ set dbu [$tech getDbUnitsPerMicron]
 # pdngen stacks every rail to every M9 strap of its net. Down each strap that puts an M4 and an
 # M6 pad in every second row, and the column's east-west buses overflowed those gcell columns
 # by a track. Each rail keeps the stacks of every second strap of its net, the next rail of
-# the net those of the others, which leaves a stack every 16 um along a rail. A piece of rail
-# with a single stack keeps it.
+# the net those of the others, which leaves a stack every 16 um along a rail. The first and last
+# stack of every piece of rail stay, so that no rail end lies more than a strap pitch from one.
 set rows [expr {round(0.27 * $dbu)}]
 set pitch [expr {round(8.192 * $dbu)}]
 set reach [expr {round(0.15 * $dbu)}]
@@ -55,8 +55,9 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         set y [lindex [[lindex $piece 0] getViaXY] 1]
         set parity [expr {(($y + $rows / 2) / $rows / 2) % 2}]
         set index 0
+        set last [expr {[llength $piece] - 1}]
         foreach foot $piece {
-            if {($index + $parity) % 2} {
+            if {($index + $parity) % 2 && $index != 0 && $index != $last} {
                 lassign [$foot getViaXY] x y
                 dict lappend gone [expr {$x / $dbu}] [list $x $y]
                 odb::dbSBox_destroy $foot
@@ -144,36 +145,16 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 puts "top grid: $grown M5 jogs squared"
 
-# M8 STRAPS
-# An M8 strap lies over every rail, on the rail's own net, so the rail's stacks to M9 pass
-# through it and join it to every M9 strap it crosses. The straps spread the bump current
-# sideways in the column and the arms, where M9 runs only north to south. They are 0.2 um wide,
-# which leaves the M8 spacing to the neighbouring rail's strap of the other net.
-set strap_width [expr {round($::env(TOP_M8_WIDTH) * $dbu)}]
-set m2 [$tech findLayer M2]
-set die [$block getDieArea]
-set m8_straps {}
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-    set wire [lindex [$net getSWires] 0]
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $m2 || [$box getDX] < [$box getDY]} continue
-            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-            set low [expr {$centre - $strap_width / 2}]
-            set high [expr {$centre + $strap_width / 2}]
-            if {$low < [$die yMin] || $high > [$die yMax]} continue
-            odb::dbSBox_create $wire $m8 [$box xMin] $low [$box xMax] $high STRIPE
-            dict lappend m8_straps [$net getName] [list [$box xMin] [$box xMax] $centre]
-        }
-    }
-}
-puts "top grid: [llength [concat {*}[dict values $m8_straps]]] M8 straps"
-
 # SRAM STACKS
-# Over an SRAM, whose obstructions cover M1 to M4, M6 is the only horizontal routing layer, and
-# pdngen drops a stack at every M4 supply stripe under every M9 strap, one each 0.38 um down the
-# strap. Every second stripe of each net keeps its stack, which halves the M6 pads in the way
-# and still leaves some 270 single-cut stacks for the SRAM's 6 mA.
+# Over an SRAM, whose obstructions cover M1 to M4, M6 is the only horizontal routing layer.
+# pdngen drops a stack at every M4 supply stripe under every M9 strap, and sign-off feeds each
+# stripe's share of the SRAM's current at the stripe's middle, so a single-cut stack (40 ohm
+# from V4 to V7) carried 0.2 mA. Each stack is copied 1.536 um to either side, six reserved M7
+# periods and two M5 periods, so that the copies keep to free M5, M6 and M7 tracks, and stay
+# off the SRAM's pins on its west edge. The copies land in the M8 straps over the stripes.
+set step [expr {round(1.536 * $dbu)}]
+set pin_side [expr {round(1.0 * $dbu)}]
+set reach [expr {round(0.3 * $dbu)}]
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
@@ -181,7 +162,7 @@ foreach inst [$block getInsts] {
     set y0 [expr {[$box yMin] - $dbu}]
     set x1 [expr {[$box xMax] + $dbu}]
     set y1 [expr {[$box yMax] + $dbu}]
-    set dropped 0
+    set copied 0
     foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         set feet {}
         set upper {}
@@ -196,151 +177,233 @@ foreach inst [$block getInsts] {
                     set bottom [[$via getBottomLayer] getName]
                     if {$bottom eq "M4"} {
                         lappend feet $shape
-                    } elseif {$bottom in {M5 M6 M7 M8}} {
+                    } elseif {$bottom in {M5 M6 M7}} {
                         lappend upper $shape
                     }
-                } elseif {[[$shape getTechLayer] getName] in {M5 M6 M7 M8}} {
+                } elseif {[[$shape getTechLayer] getName] in {M5 M6 M7}} {
                     lappend upper $shape
                 }
             }
         }
-        set rows [lsort -integer -unique [lmap foot $feet {lindex [$foot getViaXY] 1}]]
-        set kept {}
-        set index 0
-        foreach row $rows {
-            if {$index % 2 == 0} {
-                dict set kept $row 1
-            }
-            incr index
-        }
-        set gone {}
         foreach foot $feet {
             lassign [$foot getViaXY] x y
-            if {![dict exists $kept $y]} {
-                lappend gone [list $x $y]
-                odb::dbSBox_destroy $foot
-                incr dropped
-            }
-        }
-        set reach [expr {round(0.3 * $dbu)}]
-        foreach shape $upper {
-            set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
-            set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
-            foreach foot $gone {
-                lassign $foot x y
+            set stack [list $foot]
+            foreach shape $upper {
+                set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
                 if {abs($cx - $x) < $reach && abs($cy - $y) < $reach} {
-                    odb::dbSBox_destroy $shape
-                    break
+                    lappend stack $shape
                 }
             }
-        }
-    }
-    puts "top grid: [$inst getName] drops $dropped stacks"
-}
-
-# M9 STRAPS IN THE COLUMN
-# The column draws most of the top's current, and pdngen's M9 straps alone leave its middle
-# too far from the bumps. A strap is added halfway between each two of them, over the column
-# only, where the M8 straps lie, on the net opposite to its western neighbour. It joins only
-# the M8 straps, by V8 cuts at 0.114 um pitch, so it adds no via stack through the routing
-# layers.
-set m9 [$tech findLayer M9]
-set via [$tech findVia VIA89]
-set straps {}
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box getDY] == [$die dy]} {
-                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box getDX] [$net getName]]
+            foreach dx [list [expr {-$step}] $step] {
+                if {$x + $dx < [$box xMin] + $pin_side || $x + $dx > [$box xMax] - $reach} continue
+                foreach shape $stack {
+                    set swire [$shape getSWire]
+                    if {[$shape isVia]} {
+                        lassign [$shape getViaXY] vx vy
+                        set via [$shape getBlockVia]
+                        if {$via eq "NULL"} {
+                            set via [$shape getTechVia]
+                        }
+                        odb::dbSBox_create $swire $via [expr {$vx + $dx}] $vy [$shape getWireShapeType]
+                    } else {
+                        odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $dx}] [$shape yMin] \
+                            [expr {[$shape xMax] + $dx}] [$shape yMax] [$shape getWireShapeType]
+                    }
+                }
+                incr copied
             }
         }
     }
+    puts "top grid: [$inst getName] gets $copied copied stacks"
 }
-set straps [lsort -integer -index 0 -unique $straps]
 
-set west [$die xMin]
-set east [$die xMax]
+# V7 ENCLOSURE
+# pdngen takes the M8_M7 rule's M7 enclosure of zero, so a V7 over a lone M7 pad breaks
+# V7.M7.EN.1. Each generated V7 gets 11 nm of M7 along its track, which stays on the pad's
+# own free track.
+set enclosure [expr {round(0.011 * $dbu)}]
+set widened 0
+foreach via [$block getVias] {
+    if {![$via hasParams]} continue
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] ne "M7" || [$params getYBottomEnclosure] >= $enclosure} continue
+    $params setYBottomEnclosure $enclosure
+    $via setViaParams $params
+    incr widened
+}
+puts "top grid: $widened V7 definitions enclosed"
+
+# pdngen's M9 pieces beyond the die, cut back to it
+set m9 [$tech findLayer M9]
+set die [$block getDieArea]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+            set low [expr {max([$box yMin], [$die yMin])}]
+            set high [expr {min([$box yMax], [$die yMax])}]
+            if {$low == [$box yMin] && $high == [$box yMax]} continue
+            set shape [list [$box xMin] $low [$box xMax] $high]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $m9 {*}$shape STRIPE
+        }
+    }
+}
+
+# M8 MESH
+# M8 runs east to west over the whole die, a strap over every rail and over every supply pin
+# of a bank or an SRAM, so that the stacks below end inside a strap of their own net. Between
+# two pins of a bank more straps alternate at about the rail pitch. The straps are 0.2 um wide,
+# which leaves the M8 spacing between neighbours of the two nets.
+set strap_width [expr {round($::env(TOP_M8_WIDTH) * $dbu)}]
+set m8_straps {}
+
+proc add_m8_strap {net x0 x1 centre} {
+    upvar 1 m8 m8 strap_width strap_width m8_straps m8_straps block block die die
+    if {$centre - $strap_width / 2 < [$die yMin] || $centre + $strap_width / 2 > [$die yMax]} return
+    set wire [lindex [[$block findNet $net] getSWires] 0]
+    odb::dbSBox_create $wire $m8 $x0 [expr {$centre - $strap_width / 2}] $x1 [expr {$centre + $strap_width / 2}] STRIPE
+    lappend m8_straps [list $net $x0 $x1 $centre]
+}
+
+set m2 [$tech findLayer M2]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m2 || [$box getDX] < [$box getDY]} continue
+            add_m8_strap [$net getName] [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+}
+
+# The straps over a macro reach into its halo to the M9 straps that also cross the rows beside
+# it, which joins the macro's mesh to the rows' mesh. Without that the header SRAM was fed only
+# along M9 from the rows south of it.
+set reach [expr {round(($::env(MACRO_ROWS_HALO_X) - 0.1) * $dbu)}]
+set fill_pitch [expr {round(0.27 * $dbu)}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+    if {![$master isBlock]} continue
     set box [$inst getBBox]
-    if {[$box xMax] < [$die xMax] / 2} {
-        set west [expr {max($west, [$box xMax])}]
-    } else {
-        set east [expr {min($east, [$box xMin])}]
+    set x0 [expr {max([$box xMin] - $reach, [$die xMin])}]
+    set x1 [expr {min([$box xMax] + $reach, [$die xMax])}]
+    set transform [$inst getTransform]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set pin [$shape getBox]
+                $transform apply $pin
+                if {[$pin dx] < [$box dx] / 2} continue
+                lappend pins [list [expr {([$pin yMin] + [$pin yMax]) / 2}] [$net getName]]
+            }
+        }
+    }
+    set pins [lsort -integer -index 0 -unique $pins]
+    set sram [string match fakeram* [$master getName]]
+    foreach pin $pins next [lrange $pins 1 end] {
+        lassign $pin centre net
+        add_m8_strap $net $x0 $x1 $centre
+        if {$next eq "" || $sram} continue
+        # fill between pins, an even count between pins of the two nets
+        lassign $next upper upper_net
+        set count [expr {($upper - $centre) / $fill_pitch - 1}]
+        if {($count % 2 == 1) == ($upper_net ne $net)} {
+            incr count -1
+        }
+        for {set k 1} {$k <= $count} {incr k} {
+            set other [expr {$k % 2 ? ($net eq "VDD" ? "VSS" : "VDD") : $net}]
+            add_m8_strap $other $x0 $x1 [expr {$centre + $k * ($upper - $centre) / ($count + 1)}]
+        }
+    }
+}
+puts "top grid: [llength $m8_straps] M8 straps"
+
+# V8 ARRAYS
+# Every crossing of an M8 strap with an M9 strap of its net gets an array of V8 cuts at the
+# 0.114 um pitch, and the single cuts of pdngen's stacks go, since the arrays cover them.
+set gone 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} continue
+            set via [$shape getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$shape getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "M8"} {
+                odb::dbSBox_destroy $shape
+                incr gone
+            }
+        }
     }
 }
 
-# Within a micron of the die edges pdngen joins the end rails of the column's pieces with short
-# M9 straps and stacks of its own. A new strap that crosses one puts no V8 cuts there.
-set bottom [expr {[$die yMin] + $dbu}]
-set top [expr {[$die yMax] - $dbu}]
+set v8 [$tech findLayer V8]
+set rule [$tech findViaGenerateRule M9_M8]
+set cut [expr {round(0.04 * $dbu)}]
 set cut_pitch [expr {round(0.114 * $dbu)}]
-set added 0
-set cuts 0
-# pdngen's short M9 pieces, cut back to the die
-set pieces {}
+set m9_enclosure [expr {round(0.02 * $dbu)}]
+set arrays {}
+proc v8_array {width height} {
+    upvar 1 arrays arrays block block rule rule m8 m8 m9 m9 v8 v8 cut cut cut_pitch cut_pitch m9_enclosure m9_enclosure
+    set columns [expr {($width - 2 * $m9_enclosure - $cut) / $cut_pitch + 1}]
+    set rows [expr {($height - $cut) / $cut_pitch + 1}]
+    if {$columns < 1 || $rows < 1} {
+        return NULL
+    }
+    set key ${columns}x$rows
+    if {![dict exists $arrays $key] && [$block findVia top_v8_$key] ne "NULL"} {
+        dict set arrays $key [$block findVia top_v8_$key]
+    } elseif {![dict exists $arrays $key]} {
+        set via [odb::dbVia_create $block top_v8_$key]
+        $via setViaGenerateRule $rule
+        set params [$via getViaParams]
+        $params setBottomLayer $m8
+        $params setCutLayer $v8
+        $params setTopLayer $m9
+        $params setXCutSize $cut
+        $params setYCutSize $cut
+        $params setXCutSpacing [expr {$cut_pitch - $cut}]
+        $params setYCutSpacing [expr {$cut_pitch - $cut}]
+        $params setNumCutCols $columns
+        $params setNumCutRows $rows
+        $params setXTopEnclosure $m9_enclosure
+        $via setViaParams $params
+        dict set arrays $key $via
+    }
+    return [dict get $arrays $key]
+}
+
+set m9_straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box getDY] >= [$die dy]} continue
-            set shape [list [$box xMin] [expr {max([$box yMin], [$die yMin])}] \
-                [$box xMax] [expr {min([$box yMax], [$die yMax])}]]
-            if {[lindex $shape 1] != [$box yMin] || [lindex $shape 3] != [$box yMax]} {
-                odb::dbSBox_destroy $box
-                odb::dbSBox_create $swire $m9 {*}$shape STRIPE
-            }
-            dict lappend pieces [$net getName] $shape
-        }
-    }
-}
-
-# M9 keeps 1 um from a strap over 1 um wide along its length, so the new straps are 0.8 um
-# wide. Each ends short of any piece of the other net it would meet at the die edges.
-set width [expr {round(0.8 * $dbu)}]
-set spacing [expr {round(0.5 * $dbu)}]
-for {set i 0} {$i < [llength $straps] - 1} {incr i} {
-    lassign [lindex $straps $i] left strap_width left_net
-    set middle [expr {($left + [lindex $straps $i+1 0]) / 2}]
-    if {$middle - $width / 2 < $west || $middle + $width / 2 > $east} continue
-    set net_name [expr {$left_net eq "VDD" ? "VSS" : "VDD"}]
-    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
-    set low [$die yMin]
-    set high [$die yMax]
-    set first $low
-    set last $high
-    foreach piece [concat {*}[dict values $pieces]] {
-        lassign $piece px0 py0 px1 py1
-        if {$px1 + $spacing >= $middle - $width / 2 && $px0 - $spacing <= $middle + $width / 2} {
-            set first $bottom
-            set last $top
-        }
-    }
-    if {[dict exists $pieces $other]} {
-        foreach piece [dict get $pieces $other] {
-            lassign $piece px0 py0 px1 py1
-            if {$px1 + $spacing < $middle - $width / 2 || $px0 - $spacing > $middle + $width / 2} continue
-            if {$py0 < [$die yMin] + [$die dy] / 2} {
-                set low [expr {max($low, $py1 + $spacing)}]
-            } else {
-                set high [expr {min($high, $py0 - $spacing)}]
+            if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                dict lappend m9_straps [$net getName] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
             }
         }
     }
-    set net [$block findNet $net_name]
-    set wire [lindex [$net getSWires] 0]
-    odb::dbSBox_create $wire $m9 [expr {$middle - $width / 2}] $low [expr {$middle + $width / 2}] $high STRIPE
-    incr added
-    foreach strap [dict get $m8_straps $net_name] {
-        lassign $strap x0 x1 y
-        if {$x0 > $middle - $width / 2 || $x1 < $middle + $width / 2 || $y < max($first, $low) || $y > min($last, $high)} continue
-        for {set k -3} {$k <= 3} {incr k} {
-            odb::dbSBox_create $wire $via [expr {$middle + $k * $cut_pitch}] $y STRIPE
-            incr cuts
-        }
+}
+set placed 0
+foreach strap $m8_straps {
+    lassign $strap net x0 x1 centre
+    set wire [lindex [[$block findNet $net] getSWires] 0]
+    foreach m9_strap [dict get $m9_straps $net] {
+        lassign $m9_strap sx0 sx1 sy0 sy1
+        if {$centre - $strap_width / 2 < $sy0 || $centre + $strap_width / 2 > $sy1} continue
+        set left [expr {max($x0, $sx0)}]
+        set right [expr {min($x1, $sx1)}]
+        set via [v8_array [expr {$right - $left}] $strap_width]
+        if {$via eq "NULL"} continue
+        odb::dbSBox_create $wire $via [expr {($left + $right) / 2}] $centre STRIPE
+        incr placed
     }
 }
-puts "top grid: $added M9 straps in the column, $cuts V8 cuts"
+puts "top grid: $gone single V8 cuts replaced by $placed V8 arrays"
 
 # supply pins cut back with them
 foreach term [$block getBTerms] {
