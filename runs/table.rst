@@ -12,7 +12,17 @@ R05  journal       global route      -2.1        -10.7     10.1       51        
 R05  journal       final             0 (+26.3)   0         9.4        n/a       0      6,985       r05_top_backend.rst
 R06  journal       sign-off          0 (+26.3)   0         9.4        n/a       1,790  6,985       r06_top_signoff.rst
 R07  journal       route (failed)    n/a         n/a       n/a        n/a       159    n/a         r07_top_drop_attempt.rst
+R08  journal       placement         -143.7      -60,850   5.9         n/a       n/a    6,918       r08_top_twenty_entries.rst
+R09  journal       placement         0 (+42.3)   0         20.5       n/a       n/a    7,346       r09_query_timing.rst
+R10  journal_bank  final             0 (+104.1)  0         10.1       n/a       0      1,587       r10_bank_clock_pin.rst
+R10  journal_bank  sign-off          0 (+106.1)  0         9.9        n/a       0      1,587       r10_bank_clock_pin.rst
+R11  journal       final             0 (+13.4)   0         9.3        10        0      8,014       r11_stage_timing.rst
+R12  journal       global route      0 (+33.9)   0         10.1       2         n/a    7,941       r12_top_closure.rst
+R12  journal       final             0 (+37.4)   0         5.3        n/a       0      7,941       r12_top_closure.rst
+R12  journal       sign-off          0 (+38.2)   0         6.1        n/a       0      7,941       r12_top_closure.rst
 ===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 
-The DRC count of R06 is the sign-off deck's markers in rules that stock blocks do not break;
-that of R07 is the router's own markers.
+The DRC count of a sign-off row is the sign-off deck's markers in rules that stock blocks do
+not break, and that of a layout row the router's own markers. Hold is at FF. From R11 on, the
+routed stage figures time the open extractor's SPEF and agree with sign-off's within 1 ps
+(R11); earlier layout rows of the top read setup 30 to 50 ps worse than sign-off.
