@@ -8,9 +8,9 @@ against the requirements, and M-1 and M-2 from the protocol models. Each
 fix is now part of the specification, and each finding names the bench
 run, model case or sign-off check that covers it. DR-1 to DR-11, the
 three R2 findings and the two M findings are serious, the rest minor.
-Findings S-1 to S-7 are mutants that survive the bench. S-1 to S-6 lie in
-logic whose change the journal can never produce or no port shows, as
-worked through below the table, so no bench run can kill them and the
+Findings S-1 to S-8 are mutants that survive the bench. S-1 to S-6 and S-8
+lie in logic whose change the journal can never produce or no port shows,
+as worked through below the table, so no bench run can kill them and the
 design stays as it is. S-7 is open as a miss of the bench.
 
 .. list-table::
@@ -271,6 +271,15 @@ design stays as it is. S-7 is open as a miss of the bench.
      - None in the design. No register shows the difference, so the bench
        misses it.
      - open, no port shows it
+   * - S-8
+     - (Discard release of an evicted command)
+       The block compare of the overflow filter's discard release
+       inverted, so a discard that matched no entry would decrement every
+       block but its own.
+     - minor
+     - None. A discard's entry is never reused before its done, as worked
+       through below, so the discard release never decrements.
+     - this argument
 
 Surviving mutants
 -----------------
@@ -384,3 +393,17 @@ sector record were written between the two, which cannot happen that early.
 A bench could tell the two apart only by the exact cycle in which a held
 ``CONTROL`` write turns ``in_tready`` off, which the interface note does not
 fix, so we leave it as a miss rather than test a cycle the note leaves open.
+
+Discard release of an evicted command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The overflow filter decrements the blocks of a done command only when the
+done matches no entry, that is when the command was evicted. A discarded
+command sends its done from the ingress when the framing error is found,
+which is at one of the command's beats, and the done leaves a few cycles
+later, since it waits at most for one drain done. Commands are taken one
+after another, so when the error is found the discarded command holds the
+newest entry, and only the commands whose first beats arrive in those few
+cycles are allocated before its done leaves. Reusing its entry would take
+20 further allocations. The discard therefore always finds its entry, and the discard
+release never decrements, whatever its block compare gives.

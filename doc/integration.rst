@@ -7,13 +7,11 @@ copies, the header SRAM and the commit log in its column, and the logic of
 the ingress, drain, index and register port around them, 18 SRAMs in all.
 The core clock ``clk`` runs at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
-The block is not signed off yet. Its static drop and the V7 enclosure
-markers of its grid are open (section Open items). The figures below come
-from run R05, the routed top at 12 index entries, from its sign-off run R06
-and from the hand-off views that we wrote from the R05 database. The
-released RTL has ``INDEX_ENTRIES`` at 20, so every figure is a placeholder
-until the final run replaces it. Figures that rest on the SRAMs'
-typical-only views are marked as estimates.
+The figures below come from run R12, the routed top at 20 index entries
+and its sign-off run, with the bank of run R10, and from the hand-off views
+written from those databases. Both levels have SIGNOFF PASS there, and the
+release run R13 repeats them from a clean checkout (README). Figures that
+rest on the SRAMs' typical-only views are marked as estimates.
 
 
 Outline and placement
@@ -61,7 +59,7 @@ Pins
 
 The block has 1,261 signal pins and the two supply pins. Every signal pin
 lies on the outline with its own shape, one pin to a shape. The positions
-below are those of the R05 database. The pin order
+below are those of the R12 database. The pin order
 file (``journal_pins.csv``) lists every pin with its side, its position
 along the side in um and its layer. Sides run clockwise from the west, and
 each side is listed from its low end (from the south on the west and east
@@ -108,9 +106,10 @@ Power
 -----
 
 The grid of the top runs on M8 and M9 and joins each bank's M6 supply pins
-through via stacks. In R05, ``VDD`` and ``VSS`` are M9 pins of 42 straps
-each, 1.2 um wide, running the full height of the block at a pitch of
-8.192 um (``VSS`` from x = 3.640 um, ``VDD`` from x = 7.736 um).
+through via stacks. ``VDD`` and ``VSS`` are M9 pins of straps 3.0 um wide
+that run the full height of the block and alternate every 4.096 um, so
+each net has a strap every 8.192 um, starting with ``VSS`` at the west edge.
+M8 is a mesh over the whole block, banks and SRAMs included.
 
 We assume the chip feeds the block at its bump array on M9. The array has
 a pitch of 43.2 um with 16 um pads, 8 columns by 5 rows from (21.6, 21.6)
@@ -119,23 +118,22 @@ strap of its net under it, at the pad's centre and 2 and 6 um to either
 side. The chip team must confirm this array, since the drop below is
 computed for it alone.
 
-The static drop budget of the block is 2.5% of 0.63 V (15.75 mV), counted
-from the bump sites. The top takes 2.0% (12.6 mV) and each bank 0.5%
-(3.15 mV), because the drops of the two levels add. The drop of the
+The static drop budget of the block is 2.5% per rail, counted from the
+bump sites and judged at the power corner's 0.7 V. The top takes 2.0%
+(14.0 mV) and each bank 0.5% (3.5 mV), because the drops of the two levels
+add. The drop of the
 chip's own grid, package and bumps up to the bump sites is the chip's
 share and is not part of this budget.
 
 ==========================  ====================  ======
 Figure                      Value                 Run
 ==========================  ====================  ======
-power of the block          146.5 mW (estimate)   R06
-banks and top SRAMs         130.6 mW (estimate)   R06
-static drop, ``VDD``        4.72% (33.0 mV)       R06
-static drop, ``VSS``        6.27% (43.9 mV)       R06
-static drop, a bank         0.157%                R04
+power of the block          149.6 mW (estimate)   R12
+SRAMs, banks included       130.9 mW (estimate)   R12
+static drop, ``VDD``        1.74% (12.2 mV)       R12
+static drop, ``VSS``        1.76% (12.3 mV)       R12
+static drop, a bank         0.159%                R10
 ==========================  ====================  ======
-
-The top's drop fails its 2.0% and stands as an open item.
 
 
 Clocks
@@ -150,10 +148,10 @@ the east edge) should balance their flops against that arrival.
 =================================================  ==========  ==========  ==========  ======
 Insertion from the ``clk`` pin                     SS          TT          FF          Run
 =================================================  ==========  ==========  ==========  ======
-mean arrival at the top's registers                432.7 ps    310.4 ps    240.2 ps    R06
-model, earliest sink (a bank's flops)              383.9 ps    273.5 ps    210.6 ps    R05
-model, latest sink (header SRAM, estimate)         490.1 ps    350.1 ps    269.8 ps    R05
-flat, latest sink in the banks and the top         530.7 ps                288.8 ps    R06
+mean arrival at the top's registers                409.4 ps    291.5 ps    223.8 ps    R12
+model, earliest sink (a bank's flops)              354.8 ps                            R12
+model, latest sink (an SRAM, estimate)             459.5 ps                            R12
+flat, latest sink in the banks and the top         508.5 ps                271.3 ps    R12
 =================================================  ==========  ==========  ==========  ======
 
 The model figures are the clock tree paths of the Liberty views at a port
@@ -163,8 +161,8 @@ on the flat insertion is 600 ps.
 
 ``clk_reg`` is the 10 ns register port clock and is asynchronous to
 ``clk``. Its tree reaches only the register front end, with an insertion
-of 67.6 to 72.3 ps at SS (R05 model) and a mean arrival of 99.2 ps at SS
-and 51.5 ps at FF (R06). No path between the two clocks needs balancing
+of 71.5 to 76.8 ps at SS (R12 model) and a mean arrival of 105.3 ps at SS
+and 53.7 ps at FF (R12). No path between the two clocks needs balancing
 at the chip, because every crossing passes a synchronizer and is bounded
 inside the block.
 
@@ -199,8 +197,8 @@ stage is bounded to 1,176 ps instead (section Resets). The scan budgets
 are 40% of the period of the chain's clock.
 
 In mode ``func`` the constraints hold ``scan_en`` at 0, and in ``shift`` at
-1. The worst setup slack of the routed top is +26.3 ps in ``func`` and
-+0.86 ns in ``shift`` at SS, and the worst hold slack +9.4 ps at FF (R06).
+1. The worst setup slack of the routed top is +38.2 ps in ``func`` and
++0.88 ns in ``shift`` at SS, and the worst hold slack +6.1 ps at FF (R12).
 
 
 Resets
@@ -231,7 +229,7 @@ Scan
 ----
 
 Scan is full scan with one clock domain to a chain. The chain lengths
-below are those stitched in R05 and in the bank's run R03. The shift clock is
+below are those stitched in R12 and in the bank's run R10. The shift clock is
 ``clk`` at 10 ns for the 63 chains on ``clk`` and ``clk_reg`` at 10 ns for
 chain 63. Shift runs with ``scan_en`` held at 1 by the tester.
 
@@ -242,12 +240,12 @@ Bits       Clock     Chains                               Count   Flops a chain
 [15:8]     clk       ``u_bank1``                          8       229 to 230
 [23:16]    clk       ``u_bank2``                          8       229 to 230
 [31:24]    clk       ``u_bank3``                          8       229 to 230
-[62:32]    clk       the top's own logic                  31      260 to 289
+[62:32]    clk       the top's own logic                  31      341, 322 on the last
 [63]       clk_reg   the register front end               1       65
 =========  ========  ===================================  ======  ==============
 
 The scan shift simulation passes all 64 chains through the routed netlists
-of the top and the bank copies (R06).
+of the top and the bank copies (R12).
 
 
 Views
@@ -292,50 +290,41 @@ Notes on the views:
   reference of the port budgets. They are meant for timing the block with
   its netlist, not with the model.
 
-Each view is checked once on the stand-in database, and each check fails
-on its bad input (``make handoff-checks-bad``).
+Each view is checked once on the final databases, and each check fails on
+its bad input (``make handoff-checks-bad``).
 
 =================================  ============================================================  =======
-Check                              Result on R05                                                 Verdict
+Check                              Result on R12                                                 Verdict
 =================================  ============================================================  =======
 GDS cells                          4 bank copies with layout, 17 + 1 SRAM cells placed (empty)   PASS
-LEF read back against the DEF      1,263 pins and 1,519 shapes equal, 844 and 1,350 reserved     PASS
+LEF read back against the DEF      1,263 pins and 1,513 shapes equal, 844 and 1,350 reserved     PASS
                                    tracks open, every M8 and M9 supply wire obstructed
-Liberty at SS against the routed   worst difference 1.12 ps in setup, 2.17 ps in hold, clock     PASS
+Liberty at SS against the routed   worst difference 1.14 ps in setup, 0.69 ps in hold, clock     PASS
 design, func and shift             insertion within 0.01 ps (limit 5 ps), reset pins not judged
 pin order against the DEF          1,261 rows in order, side, position and layer                 PASS
 rules report, top                  0 trunk pieces, 0 unpadded cells, 0 wires on reserved tracks  PASS
-rules report, bank                 3 trunk pieces below M5 (0.879 um)                            FAIL
+rules report, bank                 0 trunk pieces, 0 unpadded cells, 0 wires on reserved tracks  PASS
 =================================  ============================================================  =======
 
 The Liberty check times every data port of the model in a wrapper and of
 the routed design under the same constraints, with the port budgets
 counted from the clock edge at the port, and compares the slacks. The
-reset pins differ by 383.9 ps (``rst_n``) and 64.8 ps (``rst_reg_n``) for
-the reason given in section Resets. The TT and FF models are not checked.
+reset pins are not judged, for the reason given in section Resets (the
+model gives them +347.5 ps and +68.5 ps of setup slack at SS). The TT and FF models are not checked.
 
 
 Open items
 ----------
 
-These are the open items of sign-off, each with its figure.
+Both levels have SIGNOFF PASS. One target of the project's own stays
+open, and it stands in ``signoff/pending``.
 
 =============================  =======================================================================
 Item                           Figure
 =============================  =======================================================================
-top drop, ``VDD``              4.72% (33.0 mV at the header SRAM) against 2.0%, fed only at the bump
-                               sites (R06); a stronger grid reached 2.19% on ``VSS`` but did not
-                               route clean (R07)
-top drop, ``VSS``              6.27% (43.9 mV at the header SRAM) against 2.0% (R06)
-V7 enclosure by M7             1,790 markers at the single-column via stacks of the top's grid
-                               between reserved M7 tracks (R06)
-figures of the top             not recorded until the grid passes the drop limit
-clock trunk of the bank        3 pieces below M5 (0.879 um): a 0.261 um jog at the ``clk`` port on
-                               M4, and M4 pieces of 0.339 and 0.279 um on two tree nets
-cells of the top               the locked figure (34,000) is twice the planned 17,000, so the size
-                               bar allows 51,000; the top synthesizes at 31,311 cells (R06)
-cells of the bank              the locked figure (48,000) is twice the planned 24,000; the bank
-                               synthesizes at 7,068 cells
+global-route overflow, top     2 gcell edges one track over before detailed routing, at the bank 1
+                               and bank 3 corners of the east arm's mouth, where zero is the target;
+                               detailed routing ends with no marker (R12)
 =============================  =======================================================================
 
 
@@ -348,11 +337,14 @@ open, the command moves into the overflow filter, and a query whose
 blocks hold an overflow count answers stall. More entries keep more open
 commands in the index, so fewer queries stall on the filter.
 
-Each entry costs about 500 cells in the query unit, whose compare is the
-critical stage of the top. ``journal_query`` synthesized at 16,158 cells
-with 12 entries, 18,164 with 16 and 20,083 with 20. The setting of 20
-trades about 3,900 cells and a wider compare for a lower stall rate.
+Each entry costs about 500 cells in the query unit. The top's own logic
+synthesizes at 37,053 cells at 20 entries against 31,311 at 12. About
+3,900 of the difference are the eight entries and the rest the timing
+changes of the query unit. All levels hold 65,256 cells after routing (R12). The setting brings
+the block nearer its planned size and lowers the stall rate, and it leaves
+the write rate unchanged.
 
-The workload bench measured a stall rate of 11.39% of the answers at 12
-entries (R06), with ingress and drain at 100.00%. That figure is a
-placeholder, and the rate at 20 entries comes from the final run.
+The workload bench measures the stall rate as the share of read answers
+that are stall: 11.39% at 12 entries and 10.95% at 20, with ingress and
+drain at 100.00% in both (R12, and the bench at 12 entries with the
+parameter overridden).

@@ -495,24 +495,25 @@ scan, stitched in synthesis, with at most 400 flops per chain and one clock
 domain per chain. Bank chains run straight to top ports: ``scan_in`` and
 ``scan_out`` bits [8i+7:8i] belong to bank i, bits [62:32] to the top's
 own ``clk`` chains and bit 63 to its ``clk_reg`` chain.
-The scan ports take 2 ns of the 10 ns shift cycle on each side.
+The scan ports take 4 ns of the 10 ns shift cycle on each side.
 
-Chain counts follow from the register counts of the first synthesis
-(at ``INDEX_ENTRIES`` = 12 for the top). Scan insertion adds no flops.
+Chain counts follow from the register counts. Scan insertion adds no
+flops. The figures are those of the stitched top at ``INDEX_ENTRIES`` = 20
+(run R12) and of the bank (R10).
 
 ========================  =========  ============  ===========  ======================
 Domain                    Flops      Chains        Ports        Flops per chain
                                      needed        available
 ========================  =========  ============  ===========  ======================
-bank ``clk`` (each)       1,839      5             8            about 230 on 8 chains
-top ``clk``               9,000      23            31           about 290 on 31 chains
-top ``clk_reg``           under 170  1             1            under 170
+bank ``clk`` (each)       1,839      5             8            229 or 230 on 8 chains
+top ``clk``               10,552     27            31           341 on 30 chains, 322
+                                                                on the last
+top ``clk_reg``           65         1             1            65
 ========================  =========  ============  ===========  ======================
 
-The top's ``clk`` count is the 9,317 registers of the synthesis at 16
-entries, less about 85 per entry removed, less the ``clk_reg`` flops of
-the bridge (at most its 167 registers). The top needs 23 chains of at
-most 400, and 31 ports leave room for the estimate to grow.
+At 12 entries the top's ``clk`` chains held about 290 flops each. The 20
+entries add about 85 flops each, and 31 ports still leave room under the
+limit of 400.
 
 
 Area and floorplan
