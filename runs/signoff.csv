@@ -19,9 +19,13 @@ journal,setup_slack_ns,0.038173
 journal,synth_cells,37053
 journal,timed_endpoints,46612
 journal,wire_length_um,639177
+journal_bank,bench_commit_latency_max_cycles,6
+journal_bank,bench_drain_latency_max_cycles,19
+journal_bank,bench_drain_latency_mean_cycles,19
 journal_bank,bench_drain_rate_pct,100
 journal_bank,bench_ingress_rate_pct,100
-journal_bank,bench_stall_rate_pct,10.85
+journal_bank,bench_serve_hold_max_cycles,762
+journal_bank,bench_stall_rate_pct,10.95
 journal_bank,cell_area_um2,1587.19
 journal_bank,core_area_um2,12410.3
 journal_bank,die_area_um2,12410.3
