@@ -183,11 +183,13 @@ design stays as it is. S-7 is open as a miss of the bench.
      - With the limit at 32, 32 single-sector serves alternating between
        banks 1 and 3, each arriving as the drain enters its bank, take 32
        cycles a sector. The oldest hold lasts 1,024 cycles against a ring
-       margin of about 960, so the ring fills and the writes slow.
+       margin of 928 (with the measured L_d), so the ring fills and the
+       writes slow.
      - serious
      - Limit lowered to 24 sectors: 24 x 32 = 768 cycles, about 800 with
        way slip and latency, inside the margin.
-     - ``test=serve`` (alternating-bank reads under full-rate writes).
+     - ``test=serve`` (alternating-bank reads under full-rate writes, the
+       longest hold checked against the margin: 762 cycles).
        ``model/ring.m`` shows only that every hold ends, at a limit of 2.
    * - M-1
      - The done port is shared by the last sector sent and a discarded

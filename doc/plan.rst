@@ -1019,7 +1019,7 @@ runs given:
 * the discard done from the ingress, its wait register and an allocation
   and discard at one edge (``+test=framing``, ``+test=index``);
 * the per-entry change vectors and the select by allocation pointer over
-  12 entries (``+test=index``);
+  20 entries (``+test=index``);
 * the room count, the 24-entry queue and the hold bound at 24 sectors
   (``+test=serve``);
 * the full widths of pointers, sequence numbers, overflow counters, blocks

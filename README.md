@@ -10,52 +10,61 @@ ASAP7 at 850 MHz (SS, 0.63 V, 100 C) under the product's manufacturability rules
 
 ![Layout of the top](doc/figures/journal.png)
 
-*The routed top `journal` (run R05), drawn by `scripts/layout_picture.tcl` (`make pictures`): the
+*The routed top `journal` (run R12), drawn by `scripts/layout_picture.tcl` (`make pictures`): the
 four bank copies in the quadrants, the column and arms of the top's own logic, the header SRAM and
 the commit log in the column, clock routing shown, signal routing and supplies hidden. The
-routed bank is in `doc/figures/journal_bank.png` (run R03).*
+routed bank is in `doc/figures/journal_bank.png` (run R10).*
 
-**Status: not signed off.** The bank partition has SIGNOFF PASS (run R04). The top does not:
-its static drop fed at the bump sites is 4.72% on VDD and 6.27% on VSS against 2.0%, its grid
-leaves 1,790 V7 enclosure markers, and its figures are not recorded yet (run R06). The project's
-rules report finds 3 short clock trunk pieces below M5 in the bank. Every open item stands in
-`signoff/pending`; runs are in `runs/table.rst`.
+**Status: signed off at both levels.** `journal_bank` and `journal` have SIGNOFF PASS, and the
+project's own checks pass on the routed databases. The figures below come from the release run
+R13, which ran `make signoff` from a clean checkout of commit @RELEASE@ (record
+`runs/r13_release.rst`). One target of the project's own is open: global routing of the top
+leaves 2 gcell edges one track over before detailed routing, against zero (detailed routing ends
+with no marker). It stands in `signoff/pending`. @RELEASE_VERDICT@
 
-The RTL is frozen at commit 4328045, the last change of `rtl/`. Later RTL changes need a reason
-from a report, a review finding or a failing test.
+`INDEX_ENTRIES` is 20. The RTL is frozen at commit 06cb7ae, the last change of `rtl/`, which
+followed the timing of the top at 20 entries (R08, R09) and the arming of the RTL assertions in
+gate-level runs (R10). Later RTL changes need a reason from a report, a review finding or a
+failing test. The chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
 Figures are measured, at SS with 5% derates and uncertainty, unless marked. Figures that rest on
-the typical-only SRAM views are estimates.
+the typical-only SRAM views are estimates. All come from run R13 on commit @RELEASE@, except
+where another run is named.
 
-| Target | Limit | journal_bank | journal | Run |
-|---|---|---|---|---|
-| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +117.8 ps | +26.3 ps | R04, R06 |
-| Hold at FF | slack >= 0 | +9.5 ps | +9.4 ps | R04, R06 |
-| Scan shift, setup at SS | 10 ns | +3.19 ns | +0.86 ns | R04, R06 |
-| Register port on `clk_reg` | 4 ns in and out | n/a | met (slack check) | R06 |
-| Port budgets (530, 590, 470, 590 ps) | as locked | n/a | met (sdc check) | R06 |
-| Clock insertion, flat from `clk` | at most 600 ps | 243 ps mean in the bank | 530.7 ps at SS (own check) | R06 |
-| SLVT share | at most 32% | 0.8% | 5.9% (placed) | R01, R02 |
-| Partition utilization at start | 54% | 54.0% (58.4% final) | n/a | R03 |
-| Plain channels | at most 12 um | n/a | 0.16 um (placed) | R02 |
-| Clock trunks on upper layers | 0 pieces below | 3 pieces, 0.879 um | 0 | R03, R05 |
-| Padding of flops and 5-pin cells | 0 missing | 0 | 0 | R03, R05 |
-| Wires on reserved M6/M7 tracks | 0 | 0 | 0 | R03, R05 |
-| Static drop per rail | bank 0.5%, top 2.0% | 0.157% | 4.72% VDD, 6.27% VSS (bumps) | R04, R06 |
-| DRC beyond a stock block's rules | none | none | 1,790 V7 enclosure markers | R04, R06 |
-| Ingress and drain rate (workload) | at least 99.5% | 100.00% | 100.00% | R04, R06 |
-| Answer latency of a query | within 5 cycles | n/a | exactly 5 (bench) | R06 |
-| Cells at synthesis (planned) | 24,000 and 17,000 | 7,068 | 31,311 | R01, R02 |
-| Coverage, lines and branches | at least 90% | 98.1%, 98.6% | 99.2%, 98.6% | R04, R06 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26, 20 | 27, 20 | R04, R06 |
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (drop, DRC, record) | R04, R06 |
+| Target | Limit | journal_bank | journal |
+|---|---|---|---|
+| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +106.1 ps | +38.2 ps |
+| Hold at FF | slack >= 0 | +9.9 ps | +6.1 ps |
+| Scan shift, setup at SS | 10 ns | +3.19 ns | +0.88 ns |
+| Register port on `clk_reg` | 4 ns in and out | n/a | met (slack check) |
+| Port budgets (530, 590, 470, 590 ps) | as locked | met (sdc check) | met (sdc check) |
+| Clock insertion, flat from `clk` | at most 600 ps | 220.9 ps mean in the bank | 508.5 ps at SS (own check) |
+| Flat timing across the hierarchy | slack >= 0 | n/a | setup +41.3 ps, hold +4.3 ps (own check) |
+| SLVT share | at most 32% | 0.1% | 2.7% |
+| Partition utilization at start | 54% | 54.0% (58.6% final) | n/a |
+| Plain channels | at most 12 um | n/a | 0.16 um |
+| Clock trunks below their layers | 0 | 0 | 0 |
+| Flops and 5-pin cells without padding | 0 | 0 | 0 |
+| Wires on reserved M6/M7 tracks | 0 | 0 | 0 |
+| Static drop per rail, fed at the bumps | bank 0.5%, top 2.0% | 0.159% | 1.74% VDD, 1.76% VSS |
+| DRC beyond a stock block's rules, LVS | none, clean | none, clean | none, clean |
+| Global-route overflow before detailed routing | 0 | 0 | 2 edges (open) |
+| Ingress and drain rate (workload) | at least 99.5% | 100.00% | 100.00% |
+| Read stall rate (workload) | none | 10.95% | 10.95% |
+| Answer latency of a query | within 5 cycles | n/a | exactly 5 (bench) |
+| Cells at synthesis | ceiling 48,000 and 34,000, bar 1.5 times | 7,068 | 37,053 |
+| Die area (goal) | 12,411 and 74,650 um2 | 12,410 um2 | 74,650 um2 |
+| Coverage, lines and branches | at least 90% | 98.2%, 98.6% | 99.4%, 99.0% |
+| Mutants caught, all and control | 85% and 70% | 86.7%, 100% | 93.3%, 90.0% |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
-Power is 29.8 mW a bank and 146.5 mW for the whole block, an estimate on the SRAMs' typical-only
+Power is 29.9 mW a bank and 149.6 mW for the whole block, an estimate on the SRAMs' typical-only
 views. The die is 345.6 x 216 um and a bank 124.902 x 99.36 um. The sizes and the outline are
-derived in the specification (`doc/plan.rst`). All levels hold 59,514 cells after placement and
-routing, against about 113,000 in the customer's estimate.
+derived in the specification (`doc/plan.rst`). All levels hold 65,256 cells after placement and
+routing, against about 113,000 in the customer's estimate. The scan shift simulation passes all
+64 chains of the top, the bank chains included, and the four-state reset check passes.
 
 ## Building
 
@@ -64,8 +73,14 @@ routing, against about 113,000 in the customer's estimate.
 | `make test` | the landing checks (below), about 15 minutes on 15 cores |
 | `make model` | the two protocol models in rumur, outside the landing checks |
 | `make bank-final`, `make top-final` | each level from synthesis to routed database, GDS and views |
-| `make signoff` | both levels from a clean checkout to GDS, then sign-off and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, then sign-off, the own checks and the hand-off views |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with sign-off's release bars, as for a release |
+| `make checks`, `make checks-bad` | the own checks on the routed databases, and each check on its bad input |
+| `make handoff`, `make handoff-checks-bad` | the hand-off views under `build/handoff` with their checks, and each view check on its bad input |
 | `make pictures` | the layout pictures in `doc/figures` |
+
+Sign-off's figures are recorded in `runs/signoff.csv` by a run of their own
+(`signoff run signoff/NAME.toml --record`) once a level passes.
 
 The landing checks run the sign-off command on the sources of both levels (lock, design, bench
 and mutants), the bank through synthesis and placement, equivalence of the placed bank netlist
@@ -91,8 +106,9 @@ KLayout for the GDS merge, and rumur (Debian package `rumur`) for the protocol m
 | `constraints/` | SDC of each level, with the mode (`func`, `shift`) from the sign-off variable |
 | `platform/` | the build-time product copy of the ASAP7 platform |
 | `flow/` | flow settings and Tcl hooks of each level: floorplan, pins, grid, scan, clock tree, routing, ECO, views |
-| `scripts/` | own checks: floorplan and scan, product rules, SLVT share, channels, insertion, flat timing, scan shift |
+| `scripts/` | own checks: floorplan and scan, product rules, SLVT share, channels, insertion, flat timing, scan shift; hand-off views and their checks |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the review table |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table, the integration notes (`integration.rst`) and the generated pin order (`journal_pins.csv`, written by `make handoff`) |
+| `handoff.mk` | the hand-off views of the top and their checks |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
