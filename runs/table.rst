@@ -20,6 +20,8 @@ R11  journal       final             0 (+13.4)   0         9.3        10        
 R12  journal       global route      0 (+33.9)   0         10.1       2         n/a    7,941       r12_top_closure.rst
 R12  journal       final             0 (+37.4)   0         5.3        n/a       0      7,941       r12_top_closure.rst
 R12  journal       sign-off          0 (+38.2)   0         6.1        n/a       0      7,941       r12_top_closure.rst
+R13  journal_bank  release           0 (+106.1)  0         9.9        n/a       0      1,587       r13_release.rst
+R13  journal       release           0 (+38.2)   0         6.1        2         0      7,941       r13_release.rst
 ===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 
 The DRC count of a sign-off row is the sign-off deck's markers in rules that stock blocks do

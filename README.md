@@ -16,11 +16,12 @@ the commit log in the column, clock routing shown, signal routing and supplies h
 routed bank is in `doc/figures/journal_bank.png` (run R10).*
 
 **Status: signed off at both levels.** `journal_bank` and `journal` have SIGNOFF PASS, and the
-project's own checks pass on the routed databases. The figures below come from the release run
-R13, which ran `make signoff` from a clean checkout of commit @RELEASE@ (record
-`runs/r13_release.rst`). One target of the project's own is open: global routing of the top
+project's own checks pass on the routed databases. Release 1.0 is the release run R13, which
+ran `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 4be6376 and passed
+sign-off's release bars at both levels (record `runs/r13_release.rst`). The figures below come
+from that run. One target of the project's own is open: global routing of the top
 leaves 2 gcell edges one track over before detailed routing, against zero (detailed routing ends
-with no marker). It stands in `signoff/pending`. @RELEASE_VERDICT@
+with no marker). It stands in `signoff/pending`.
 
 `INDEX_ENTRIES` is 20. The RTL is frozen at commit 06cb7ae, the last change of `rtl/`, which
 followed the timing of the top at 20 entries (R08, R09) and the arming of the RTL assertions in
@@ -30,7 +31,7 @@ failing test. The chip team's notes are in `doc/integration.rst`.
 ## Targets and results
 
 Figures are measured, at SS with 5% derates and uncertainty, unless marked. Figures that rest on
-the typical-only SRAM views are estimates. All come from run R13 on commit @RELEASE@, except
+the typical-only SRAM views are estimates. All come from run R13 on commit 4be6376, except
 where another run is named.
 
 | Target | Limit | journal_bank | journal |
