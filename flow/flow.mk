@@ -247,7 +247,7 @@ top-place: build/journal/3_place.odb build/journal/3_3_place_gp_timing.rpt build
 
 # CI
 ci-bank-place: build/journal_bank/3_place_check.rpt build/journal_bank/3_3_place_gp_timing.rpt build/journal_bank/3_place_timing.rpt
-ci-equivalence: build/journal_bank/equivalence.pass
+ci-equivalence: build/journal_bank/equivalence.pass build/journal/equivalence.pass
 ci-top-synth: $(journal_NETLIST)
 
 ci-floorplan: build/journal_bank/floorplan_check.rpt

@@ -83,11 +83,12 @@ routing, against about 113,000 in the customer's estimate. The scan shift simula
 Sign-off's figures are recorded in `runs/signoff.csv` by a run of their own
 (`signoff run signoff/NAME.toml --record`) once a level passes.
 
-The landing checks run the sign-off command on the sources of both levels (lock, design, bench
-and mutants), the bank through synthesis and placement, equivalence of the placed bank netlist
-with the RTL, the floorplan and scan check with its bad case, the early constraint checks of both
-levels, the four-state reset check, the product-rule and SLVT checks and a scan shift simulation
-of the placed bank. Build products go to `build/`.
+The landing checks run the sign-off command on the sources of both levels (lock, design, bench,
+coverage and mutants), the bank to its routed views and the top through placement, equivalence of
+the placed bank and top netlists with the RTL (the top's with the banks and SRAMs as boxes), the
+floorplan and scan check with its bad case, the early constraint checks of both levels, the
+four-state reset check, the product-rule and SLVT checks and a scan shift simulation of the
+placed bank. Build products go to `build/`.
 
 ## Tools
 
