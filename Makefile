@@ -13,7 +13,7 @@ SIGNOFF_FLAGS ?=
 	ci-early-bank ci-early-top ci-xcheck
 
 # LANDING CHECKS
-CI_STEPS = ci-lock ci-function-top ci-function-bank ci-bank-place ci-equivalence ci-floorplan floorplan-check-bad \
+CI_STEPS = ci-lock ci-feed-points ci-function-top ci-function-bank ci-bank-place ci-equivalence ci-floorplan floorplan-check-bad \
 	ci-early-bank ci-top-synth ci-early-top ci-xcheck ci-checks ci-scan-bank
 
 test:
@@ -37,6 +37,32 @@ ci-early-top: $(journal_NETLIST)
 	$(SIGNOFF) run signoff/journal.toml --early $(journal_NETLIST) -j $(SIGNOFF_CORES)
 
 build/journal_bank/3_place.def: build/journal_bank/3_place.odb
+
+# BUMP FEED POINTS
+# The top's supply sources in its sign-off configuration are written from this bump array and
+# the M9 straps of the grid script. The offsets across a strap are where the earlier grid's
+# straps lay, one beside each present strap in the arms and a pair around it in the column.
+FEED_BUMPS = --pitch 43.2 --pad 16.0 --origin "21.6 21.6" --columns 8 --rows 5 --even VDD --odd VSS \
+	--along "-6 -2 2 6" --across "1.024" --column-across "-1.024 1.024"
+FEED_POINTS = tclsh scripts/feed_points.tcl $(FEED_BUMPS) --rules $(PRODUCT_PLATFORM)/product/rules.tcl \
+	--grid flow/journal/pdn.tcl --floorplan flow/floorplan.mk --config flow/journal/config.mk
+
+.PHONY: feed-points ci-feed-points feed-points-bad
+
+feed-points: $(PRODUCT_PLATFORM)/config.mk
+	$(FEED_POINTS) --write signoff/journal.toml
+
+# The committed lists must equal the generated ones, and a list with one point moved must fail.
+ci-feed-points: $(PRODUCT_PLATFORM)/config.mk
+	$(FEED_POINTS) --check signoff/journal.toml
+	$(MAKE) --no-print-directory feed-points-bad
+
+feed-points-bad: $(PRODUCT_PLATFORM)/config.mk
+	mkdir -p build/checks
+	sed -f tests/cases/feed_points_bad.sed signoff/journal.toml > build/checks/feed_points_bad.toml
+	! $(FEED_POINTS) --check build/checks/feed_points_bad.toml > build/checks/feed_points_bad.rpt 2>&1
+	grep -F "committed [\"M9\", 20.642, 58.800], generated [\"M9\", 20.624, 58.800]" build/checks/feed_points_bad.rpt
+	tail -1 build/checks/feed_points_bad.rpt | grep -qx FAIL
 
 # MODEL CHECKING
 # Not part of CI. Each verifier must end on "No error found" within five
@@ -173,6 +199,12 @@ signoff-top: top-final
 
 signoff:
 	scripts/run_steps.sh signoff-bank signoff-top checks handoff
+
+# WORST PATHS
+# The five worst setup and hold paths of each level, read from the sign-off runs' timing reports.
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py build/signoff/journal_bank build/signoff/journal
 
 # Scan shift through every chain of the top, with the routed bank netlist under each copy.
 check-scan-top:

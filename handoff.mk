@@ -85,25 +85,30 @@ HANDOFF_LEF_REFERENCE = --def $(HANDOFF_DEF) --rules $(PRODUCT_PLATFORM)/product
 	--tech $(PRODUCT_PLATFORM)/lef/asap7_tech_1x_201209.lef
 HANDOFF_CHECKS = $(HANDOFF)/checks
 
-# $(call port_timing,SIDE,MODE,OUTPUT[,MODEL_LIB]) times every data port at SS.
-port_timing = $(HANDOFF_VIEW_ENV) STAGE_CORNERS=slow SIGNOFF_MODE=$(2) TIMING_VIEW=1 PORT_SIDE=$(1) PORT_TIMING=$(3) \
-	STAGE_LIBS="$(SRAM_LIBS) $(if $(4),,$(HANDOFF_BANK_VIEWS)/journal_bank_slow.lib)" STAGE_SPEF=$(HANDOFF_PARASITICS)/SS.spef \
-	MODEL_WRAPPER=$(HANDOFF_CHECKS)/wrapper.v $(if $(4),MODEL_LIB=$(4)) \
-	$(call pnr_script,scripts/port_timing.tcl,$(3:.txt=.log))
+# $(call port_timing,SIDE,CORNER,MODE,OUTPUT[,MODEL_LIB]) times every data port at one corner, with
+# that corner's parasitics and bank view on the routed side.
+port_timing = $(HANDOFF_VIEW_ENV) STAGE_CORNERS=$(2) SIGNOFF_MODE=$(3) TIMING_VIEW=1 PORT_SIDE=$(1) PORT_TIMING=$(4) \
+	STAGE_LIBS="$(SRAM_LIBS) $(if $(5),,$(HANDOFF_BANK_VIEWS)/journal_bank_$(2).lib)" \
+	STAGE_SPEF=$(HANDOFF_PARASITICS)/$$(echo $(2) | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/').spef \
+	MODEL_WRAPPER=$(HANDOFF_CHECKS)/wrapper.v $(if $(5),MODEL_LIB=$(5)) \
+	$(call pnr_script,scripts/port_timing.tcl,$(4:.txt=.log))
 
-LIBERTY_CHECK = python3 scripts/check_liberty.py --routed $(HANDOFF_CHECKS)/routed_$$mode.txt \
-	--model $(HANDOFF_CHECKS)/model_$$mode.txt --lib $(HANDOFF)/journal_SS_$$mode.lib --sdc constraints/journal.sdc
+LIBERTY_CHECK = python3 scripts/check_liberty.py --routed $(HANDOFF_CHECKS)/routed_$${tag}_$$mode.txt \
+	--model $(HANDOFF_CHECKS)/model_$${tag}_$$mode.txt --lib $(HANDOFF)/journal_$${tag}_$$mode.lib --sdc constraints/journal.sdc
 
 handoff-checks:
 	rm -rf $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF_CHECKS)
 	$(call handoff_check,$(HANDOFF_PYTHON) scripts/check_gds.py --gds $(HANDOFF)/journal.gds $(HANDOFF_GDS_CELLS),$(HANDOFF_CHECKS)/gds.rpt)
 	$(call handoff_check,python3 scripts/check_abstract.py --lef $(HANDOFF)/journal.lef $(HANDOFF_LEF_REFERENCE),$(HANDOFF_CHECKS)/abstract.rpt)
-	for mode in $(HANDOFF_MODES); do \
-		$(call port_timing,routed,$$mode,$(HANDOFF_CHECKS)/routed_$$mode.txt) || exit 1; \
-		$(call port_timing,model,$$mode,$(HANDOFF_CHECKS)/model_$$mode.txt,$(HANDOFF)/journal_SS_$$mode.lib) || exit 1; \
-		$(call handoff_check,$(LIBERTY_CHECK),$(HANDOFF_CHECKS)/liberty_$$mode.rpt) || exit 1; \
-	done
+	# every model at its own corner
+	status=0; for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+		tag=$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/'); \
+		$(call port_timing,routed,$$corner,$$mode,$(HANDOFF_CHECKS)/routed_$${tag}_$$mode.txt) || exit 1; \
+		$(call port_timing,model,$$corner,$$mode,$(HANDOFF_CHECKS)/model_$${tag}_$$mode.txt,$(HANDOFF)/journal_$${tag}_$$mode.lib) \
+			|| exit 1; \
+		$(call handoff_check,$(LIBERTY_CHECK),$(HANDOFF_CHECKS)/liberty_$${tag}_$$mode.rpt) || status=1; \
+	done; done; exit $$status
 	$(call handoff_check,python3 scripts/check_pin_order.py --csv doc/journal_pins.csv --def $(HANDOFF_DEF),$(HANDOFF_CHECKS)/pins.rpt)
 
 # Each check must fail on its bad input, made from the good view by a case in tests/cases;
@@ -125,8 +130,8 @@ handoff-checks-bad:
 	grep -F "reserved track y = 100.368 um is obstructed" $(HANDOFF_BAD)/abstract.rpt
 
 	sed -f tests/cases/liberty_bad.sed $(HANDOFF)/journal_SS_func.lib > $(HANDOFF_BAD)/journal_SS_func.lib
-	$(call port_timing,routed,func,$(HANDOFF_BAD)/routed_func.txt)
-	$(call port_timing,model,func,$(HANDOFF_BAD)/model_func.txt,$(HANDOFF_BAD)/journal_SS_func.lib)
+	$(call port_timing,routed,slow,func,$(HANDOFF_BAD)/routed_func.txt)
+	$(call port_timing,model,slow,func,$(HANDOFF_BAD)/model_func.txt,$(HANDOFF_BAD)/journal_SS_func.lib)
 	! python3 scripts/check_liberty.py --routed $(HANDOFF_BAD)/routed_func.txt --model $(HANDOFF_BAD)/model_func.txt \
 		--lib $(HANDOFF_BAD)/journal_SS_func.lib --sdc constraints/journal.sdc > $(HANDOFF_BAD)/liberty.rpt 2>&1
 	grep -E "^  in_tvalid setup: model slack" $(HANDOFF_BAD)/liberty.rpt
