@@ -112,7 +112,7 @@ CHECK_ENV = PLATFORM_DIR=$(PRODUCT_PLATFORM) TOP_DB=$(TOP_DB) BANK_DB=$(BANK_DB)
 FLAT_ENV = $(CHECK_ENV) TOP_SPEF=$(TOP_SPEF) BANK_SPEF=$(BANK_SPEF)
 
 .PHONY: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing \
-	check-scan-bank checks checks-bad
+	check-scan-bank check-spares-bank check-spares-top check-chains-bank check-chains-top checks checks-bad
 
 check-rules-bank:
 	mkdir -p build/checks
@@ -148,7 +148,31 @@ check-scan-bank:
 	python3 scripts/scan_shift.py --top journal_bank --netlist build/checks/journal_bank/netlist.v \
 		--chains build/journal_bank/flow.log --model rtl/models/fakeram_256x128.sv --build build/checks/scan_bank
 
-checks: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing check-scan-bank check-scan-top
+# Spare groups must lie within the specification's reach of every cell of the logic area.
+SPARE_REACH = 30
+
+check-spares-bank:
+	mkdir -p build/checks
+	STAGE_DB=$(BANK_DB) SPARE_REACH=$(SPARE_REACH) $(PNR_BATCH) scripts/check_spares.tcl | tee build/checks/spares_bank.rpt
+	tail -1 build/checks/spares_bank.rpt | grep -qx PASS
+
+check-spares-top:
+	mkdir -p build/checks
+	STAGE_DB=$(TOP_DB) SPARE_REACH=$(SPARE_REACH) $(PNR_BATCH) scripts/check_spares.tcl | tee build/checks/spares_top.rpt
+	tail -1 build/checks/spares_top.rpt | grep -qx PASS
+
+check-chains-bank:
+	mkdir -p build/checks
+	STAGE_DB=$(BANK_DB) $(PNR_BATCH) scripts/check_scan_chains.tcl | tee build/checks/chains_bank.rpt
+	tail -1 build/checks/chains_bank.rpt | grep -qx PASS
+
+check-chains-top:
+	mkdir -p build/checks
+	STAGE_DB=$(TOP_DB) $(PNR_BATCH) scripts/check_scan_chains.tcl | tee build/checks/chains_top.rpt
+	tail -1 build/checks/chains_top.rpt | grep -qx PASS
+
+checks: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing check-scan-bank check-scan-top \
+	check-spares-bank check-spares-top check-chains-bank check-chains-top
 
 # Each own check must fail on its bad input; these targets pass only when it does.
 checks-bad:
@@ -159,10 +183,22 @@ checks-bad:
 	grep -x FAIL build/checks/rules_bad.rpt
 	! tclsh scripts/check_slvt.tcl tests/cases/check_slvt_bad.def > build/checks/slvt_bad.rpt 2>&1
 	grep -x FAIL build/checks/slvt_bad.rpt
+	STAGE_DB=$(BANK_DB) BAD_DB=build/checks/spares_bad.odb $(PNR_BATCH) tests/cases/spares_group_removed.tcl \
+		> build/checks/spares_bad_build.log 2>&1
+	! STAGE_DB=build/checks/spares_bad.odb SPARE_REACH=$(SPARE_REACH) $(PNR_BATCH) scripts/check_spares.tcl \
+		> build/checks/spares_bad.rpt 2>&1
+	grep -q "over the limit" build/checks/spares_bad.rpt
+	grep -x FAIL build/checks/spares_bad.rpt
+	STAGE_DB=$(BANK_DB) BAD_DB=build/checks/chains_bad.odb $(PNR_BATCH) tests/cases/scan_spare_bypassed.tcl \
+		> build/checks/chains_bad_build.log 2>&1
+	! STAGE_DB=build/checks/chains_bad.odb $(PNR_BATCH) scripts/check_scan_chains.tcl > build/checks/chains_bad.rpt 2>&1
+	grep -E "^FAIL flop spare_[0-9]+_flop is on no chain$$" build/checks/chains_bad.rpt
+	grep -x FAIL build/checks/chains_bad.rpt
 
 # The landing check runs the own checks on the placed bank.
 ci-checks: build/journal_bank/3_place.odb
-	$(MAKE) --no-print-directory check-rules-bank checks-bad BANK_DB=build/journal_bank/3_place.odb RULES_PLACED=1
+	$(MAKE) --no-print-directory check-rules-bank check-spares-bank check-chains-bank checks-bad \
+		BANK_DB=build/journal_bank/3_place.odb RULES_PLACED=1
 	tclsh scripts/check_slvt.tcl build/journal_bank/3_place.def
 
 ci-scan-bank: build/journal_bank/3_place.odb

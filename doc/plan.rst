@@ -634,6 +634,84 @@ y = 116.48 um (455 x 0.256 um), which makes the arm 17.12 um tall and
 leaves 0.16 um above the north banks. The
 banks use no M7, so their width does not affect the reserved M7 tracks.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a late fix can be made in
+the metal layers alone. Spare cells are the one kind of cell in the layout
+that serves no function. They stay idle until an ECO connects them.
+
+The fixes we expect in this design are small changes to its control: a
+flipped polarity, a missing term in an enable, valid or credit condition,
+a choice between two sources, a register stage that a path lacks, and an
+enable for registers that are added. Each group therefore holds one cell of
+every kind below. All are RVT, the flavour of nearly all flops and most of
+the logic at both levels. A metal-only fix cannot change a cell's
+flavour, RVT leaks least, and the SLVT share stays as it is. The sizes are
+the smallest that the flow's dont-use list leaves open (the ``xp`` sizes
+are barred). The list bars ``SDF*`` and ``ICG*`` only to keep synthesis
+from inferring them.
+
+============  =============  ========  ==============================================
+Kind          Cell           um2       Use in a fix
+============  =============  ========  ==============================================
+tie           TIELOx1        0.044     holds every spare input low
+inversion     INVx1          0.044     a flipped polarity, or the select of a mux
+NAND          NAND2x1        0.087     a missing term in a condition
+NOR           NOR2x1         0.087     a missing term in a condition
+AND-OR        AO22x1         0.131     two terms at once, or a 2:1 mux with the
+                                       group's inverter on the select
+buffer        BUFx2          0.073     a repeater on a longer net, or hold delay
+register      SDFHx1         0.365     a missing stage or a held bit
+clock gate    ICGx1          0.262     an enable for added registers
+============  =============  ========  ==============================================
+
+A group is 1.09 um2 and stands in one row, 4.27 um long. The AND-OR cell
+and the register are padded masters, so they keep the product padding to
+their neighbours, and two sites between each other because the placer
+keeps the padding of both.
+
+Every logic input is tied to the group's tie cell, and the outputs are
+open. The register has D on the tie cell, ``SE`` on ``scan_en`` and ``CLK``
+on ``clk`` (at the top the core tree, not ``clk_reg``). It is stitched
+like every other flop, so it lies on a scan chain and is tested with it.
+No chain ends on a spare register, because its ``QN`` would then drive the
+scan output with no buffer before the port. The clock gate has ``ENA`` on
+the tie cell, ``SE`` on ``scan_en``, ``CLK`` on ``clk`` and ``GCLK`` open.
+
+The groups are placed fixed before the first global placement. The logic
+cells, the tie cells and the tie nets are dont_touch. The register and the
+clock gate are not, because the tree builder and the scan stitch connect
+them and a dont_touch cell refuses that. Every spare keeps its cell and
+place from placement to the final database at both levels.
+
+Every standard cell of a logic area must lie within 30 um of a group that
+holds each kind. The logic area is taken from the rows: rows of the same
+span that follow each other form a rectangle. In a bank these are the band
+south of the SRAMs, the two register strips between the SRAMs of a way and
+the area east of them. At the top they are the column on either side of
+the SRAMs, the band between the SRAMs and the arms. Each rectangle is cut
+into equal cells no larger than the pitch P on a side, and a group stands
+on the free sites nearest the middle of each cell. A corner of a cell lies
+P / sqrt(2) from its middle. A cell of the logic area can also lie half a
+group length (2.2 um) from the group's own cell of a kind, and a group may
+stand up to 2 um off the middle to clear the taps. Hence
+
+    P / sqrt(2) + 2.2 + 2 <= 30 um, so P <= 36.5 um,
+
+and we use a pitch of 36 um.
+
+=============  ======  =====  ==========  ====================  =============
+Level          Groups  Cells  Area (um2)  Share of die          Farthest cell
+=============  ======  =====  ==========  ====================  =============
+bank (each)    16      128    17.5        0.14%                 18.4 um
+top own        29      232    31.7        0.04%                 24.2 um
+whole block    93      744    101.7       0.14%                 24.2 um
+=============  ======  =====  ==========  ====================  =============
+
+The farthest cell is the largest distance from a cell of the logic area to
+the nearest spare of any one kind, measured on the routed databases.
+
 
 Clock tree
 ----------

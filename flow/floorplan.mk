@@ -13,3 +13,10 @@ export BANK_HEIGHT = 99.36
 export TOP_WIDTH = 345.6
 export TOP_HEIGHT = 216.0
 export BANK_NORTH_Y = 116.48
+
+# SPARE CELLS
+# Every cell of the logic area must lie within 30 um of a group of each kind. A group serves
+# a cell of the lattice at most SPARE_PITCH on a side, whose corners lie SPARE_PITCH / sqrt(2)
+# from its middle. The group is 4.3 um long and may stand up to 2 um off the middle to clear
+# the taps, so 36 / sqrt(2) + 2.2 + 2 = 29.7 um.
+export SPARE_PITCH = 36

@@ -4,7 +4,7 @@ KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PRODUCT_PLATFORM = build/platform/asap7_product
 STAMP = sh flow/stamp.sh
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
-FLOW_HOOKS = flow/floorplan.mk flow/padding.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supply_pins.tcl flow/flow.mk \
+FLOW_HOOKS = flow/floorplan.mk flow/padding.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/supply_pins.tcl flow/flow.mk \
 	tools/tools.mk platform/make_product_platform.tcl
 
 BANK_SOURCES = rtl/journal_bank.sv $(filter-out rtl/bank_request_%,$(wildcard rtl/bank_*.sv)) $(wildcard rtl/crc32c_*.sv) \

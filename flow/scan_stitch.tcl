@@ -136,13 +136,15 @@ foreach chain_set $::env(SCAN_CHAINS) {
             error "$clock: chain $chain is empty"
         }
 
-        # A chain must not end on the first stage of a synchronizer.
+        # A chain must not end on the first stage of a synchronizer, nor on a spare flop, whose
+        # QN would then drive the scan output alone with no buffer before the port.
         set end [expr {[llength $stripe] - 1}]
-        while {$end >= 0 && [regexp {sync\.stage\\?\[0\\?\]} [[lindex $stripe $end] getName]]} {
+        while {$end >= 0 && ([regexp {sync\.stage\\?\[0\\?\]} [[lindex $stripe $end] getName]] ||
+                [string match spare_* [[lindex $stripe $end] getName]])} {
             incr end -1
         }
         if {$end < 0} {
-            error "$clock: chain $chain holds only synchronizer stages"
+            error "$clock: chain $chain holds only synchronizer stages and spare flops"
         }
         set stripe [concat [lreplace $stripe $end $end] [list [lindex $stripe $end]]]
 

@@ -100,6 +100,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# SCAN ENABLE TREE
+# Case analysis holds scan_en in every mode, so the timer sees no slew on its tree, while
+# sign-off holds those pins to the slew limit. The spare flops and clock gates in the arms
+# stretched one of its nets over 110 um, so the tree is repaired with the case lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+
 # SHIFT HOLD
 # The chains run from QN straight into the next SI, which only the shift mode times.
 set ::env(SIGNOFF_MODE) shift

@@ -36,7 +36,11 @@ while {[llength $front]} {
                 set is_trunk 1
                 lappend next [[[$sink getInst] getFirstOutput] getNet]
             } elseif {[string match ICG* $name] && [[$sink getMTerm] getName] eq "CLK"} {
-                lappend next [[[$sink getInst] findITerm GCLK] getNet]
+                # a spare clock gate leaves GCLK open
+                set gated [[[$sink getInst] findITerm GCLK] getNet]
+                if {$gated ne "NULL"} {
+                    lappend next $gated
+                }
             }
         }
         if {$is_trunk} {
