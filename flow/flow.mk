@@ -183,26 +183,35 @@ $(BANK)/5_route.odb: $(BANK)/route.stamp
 	$(call bank_save,5_route)
 	$(call bank_report,5_route,extracted)
 
-# ECO on the routed database: hold and setup on extracted wires, against the routed tree
+# ECO on the routed database: setup and hold on the open extractor's wires, against the routed
+# tree, then incremental routing. The stage report extracts the result again.
+BANK_ECO_SCRIPTS = flow/route_eco.tcl tools/eco_hold.tcl flow/open_corners.tcl flow/extract_parasitics.tcl
+
 $(BANK)/eco.stamp: $(BANK)/5_route.odb FORCE
-	@$(STAMP) $@ $(BANK)/5_route.odb $(BANK_BACKEND) constraints/journal_bank.sdc tools/route_eco.tcl flow/open_corners.tcl \
+	@$(STAMP) $@ $(BANK)/5_route.odb $(BANK_BACKEND) constraints/journal_bank.sdc $(BANK_ECO_SCRIPTS) \
 		-- $(FLOW_DONT_USE) $(TOOL_THREADS)
 
 $(BANK)/5_4_eco.odb: $(BANK)/eco.stamp
 	rm -f $(BANK)/5_4_eco.*
+	$(call extract_stage,$(BANK)/5_route,$(BANK_LEFS))
 	STAGE_DB=$(BANK)/5_route.odb STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(BANK_SRAM_LIB)" \
-		STAGE_CORNERS="slow fast" PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=bank \
+		STAGE_CORNERS="slow fast" STAGE_SPEF=$(BANK)/5_route.spef PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=bank \
 		PRODUCT_PADDING_TCL=$(PRODUCT_PLATFORM)/product/padding.tcl ECO_DONT_USE="$(FLOW_DONT_USE)" \
-		HOLD_SLACK_MARGIN=$(BANK_HOLD_MARGIN) OR_SEED=$(BANK_SEED) \
+		HOLD_SLACK_MARGIN=$(BANK_HOLD_MARGIN) ECO_HOLD_TCL=tools/eco_hold.tcl OR_SEED=$(BANK_SEED) \
 		ECO_DB=$(BANK)/5_4_eco.odb.new ECO_SDC=$(BANK)/5_4_eco.sdc \
-		$(call pnr_script,tools/route_eco.tcl,$(BANK)/eco.log)
+		$(call pnr_script,flow/route_eco.tcl,$(BANK)/eco.log)
 	mv $(BANK)/5_4_eco.odb.new $(BANK)/5_4_eco.odb
 	STAGE_DB=$(BANK)/5_4_eco.odb STAGE_DEF=$(BANK)/5_4_eco.def $(call pnr_script,flow/export_stage.tcl,$(BANK)/5_4_eco.def.log)
 	$(call bank_report,5_4_eco,extracted)
 
+# $(call gds_without_dates,MERGED,FINAL) writes the merged GDS again without the dates of its
+# library and structure records, so that a layout built twice gives the same file.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds_without_dates = $(GDS_PYTHON) flow/gds_without_dates.py $(1) $(2)
+
 # final database, DEF and GDS
 $(BANK)/final.stamp: $(BANK)/5_4_eco.odb FORCE
-	@$(STAMP) $@ $(BANK)/5_4_eco.odb $(BANK_BACKEND) -- $(TOOL_THREADS)
+	@$(STAMP) $@ $(BANK)/5_4_eco.odb $(BANK_BACKEND) flow/gds_without_dates.py -- $(TOOL_THREADS)
 
 $(BANK)/6_final.odb: $(BANK)/final.stamp
 	rm -f $(BANK)/6_*
@@ -210,20 +219,25 @@ $(BANK)/6_final.odb: $(BANK)/final.stamp
 	cp $(BANK)/5_4_eco.odb $(journal_bank_RESULTS)/5_route.odb
 	cp $(BANK)/5_4_eco.sdc $(journal_bank_RESULTS)/5_route.sdc
 	$(call bank_stage,final,do-finish do-gds)
-	cp $(journal_bank_RESULTS)/6_final.odb $(journal_bank_RESULTS)/6_final.def $(journal_bank_RESULTS)/6_final.gds $(BANK)/
+	cp $(journal_bank_RESULTS)/6_final.odb $(journal_bank_RESULTS)/6_final.def $(BANK)/
+	$(call gds_without_dates,$(journal_bank_RESULTS)/6_final.gds,$(BANK)/6_final.gds)
 	$(call bank_report,6_final,extracted)
 
 $(BANK)/6_final.def $(BANK)/6_final.gds: $(BANK)/6_final.odb
 
 # Hand-off views, each corner in a session of its own: with several corners loaded, every view
 # would get the slow clock-to-output. The top's flow reads the slow view as journal_bank.lib.
+# The kit has one set of extraction rules, so every corner times the same open extraction of
+# the final DEF.
 BANK_VIEW_CORNERS = slow typical fast
 
-$(BANK)/views/journal_bank_slow.lib: $(BANK)/6_final.odb constraints/journal_bank.sdc flow/write_views.tcl flow/open_corners.tcl
+$(BANK)/views/journal_bank_slow.lib: $(BANK)/6_final.odb $(BANK)/6_final.def constraints/journal_bank.sdc flow/write_views.tcl \
+		flow/open_corners.tcl flow/extract_parasitics.tcl
 	rm -rf $(BANK)/views
 	mkdir -p $(BANK)/views
+	$(call extract_stage,$(BANK)/6_final,$(BANK_LEFS))
 	for corner in $(BANK_VIEW_CORNERS); do \
-		STAGE_DB=$(BANK)/6_final.odb STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(BANK_SRAM_LIB)" \
+		STAGE_DB=$(BANK)/6_final.odb STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(BANK_SRAM_LIB)" STAGE_SPEF=$(BANK)/6_final.spef \
 			STAGE_CORNERS=$$corner PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=bank SIGNOFF_MODE=func TIMING_VIEW=1 \
 			VIEW_DIR=$(BANK)/views $(call pnr_script,flow/write_views.tcl,$(BANK)/views/$$corner.log) || exit 1; \
 	done

@@ -68,11 +68,12 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call top_report,5_route,extracted)
 
 # final database, DEF and GDS with the four banks merged
-$(TOP)/6_final.odb: $(TOP)/5_route.odb build/journal_bank/6_final.gds flow/top_layer_rc.tcl
+$(TOP)/6_final.odb: $(TOP)/5_route.odb build/journal_bank/6_final.gds flow/top_layer_rc.tcl flow/gds_without_dates.py
 	rm -f $(TOP)/6_*
 	$(call top_restore,5_route)
 	$(call top_stage,final,do-finish do-gds)
-	cp $(journal_RESULTS)/6_final.odb $(journal_RESULTS)/6_final.def $(journal_RESULTS)/6_final.gds $(TOP)/
+	cp $(journal_RESULTS)/6_final.odb $(journal_RESULTS)/6_final.def $(TOP)/
+	$(call gds_without_dates,$(journal_RESULTS)/6_final.gds,$(TOP)/6_final.gds)
 	$(call top_report,6_final,extracted)
 
 $(TOP)/6_final.def $(TOP)/6_final.gds: $(TOP)/6_final.odb
