@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include flow/flow.mk
+include flow/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -50,16 +51,16 @@ FEED_POINTS = tclsh scripts/feed_points.tcl $(FEED_BUMPS) --rules $(PRODUCT_PLAT
 .PHONY: feed-points ci-feed-points feed-points-bad
 
 feed-points: $(PRODUCT_PLATFORM)/config.mk
-	$(FEED_POINTS) --write signoff/journal.toml
+	$(FEED_POINTS) --write signoff/journal.common.toml
 
 # The committed lists must equal the generated ones, and a list with one point moved must fail.
 ci-feed-points: $(PRODUCT_PLATFORM)/config.mk
-	$(FEED_POINTS) --check signoff/journal.toml
+	$(FEED_POINTS) --check signoff/journal.common.toml
 	$(MAKE) --no-print-directory feed-points-bad
 
 feed-points-bad: $(PRODUCT_PLATFORM)/config.mk
 	mkdir -p build/checks
-	sed -f tests/cases/feed_points_bad.sed signoff/journal.toml > build/checks/feed_points_bad.toml
+	sed -f tests/cases/feed_points_bad.sed signoff/journal.common.toml > build/checks/feed_points_bad.toml
 	! $(FEED_POINTS) --check build/checks/feed_points_bad.toml > build/checks/feed_points_bad.rpt 2>&1
 	grep -F "committed [\"M9\", 20.642, 58.800], generated [\"M9\", 20.624, 58.800]" build/checks/feed_points_bad.rpt
 	tail -1 build/checks/feed_points_bad.rpt | grep -qx FAIL

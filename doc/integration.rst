@@ -313,6 +313,33 @@ reset pins are not judged, for the reason given in section Resets (the
 model gives them +347.5 ps and +68.5 ps of setup slack at SS). The TT and FF models are not checked.
 
 
+Metal-only changes
+------------------
+
+Release 1.1 can take a change after the base layers are frozen. Spare cell
+groups stand at both levels, as the specification gives them, and every
+copy of the bank holds the same groups. A group holds inverters, NAND2,
+NOR2, an AO22, a buffer, an ``SDFHx1`` flop on the scan chain and clock
+``clk``, and an ICG clock gate, with inputs tied and outputs open.
+
+A metal-only change moves connections only. It can rewire existing and
+spare cells and the tie cells, and it cannot add, move, resize or remove a
+cell, so a change that needs more gates than a nearby group holds, or a
+stronger driver, waits for a base-layer release. A change inside the bank
+lands in all four copies. The pins and the outline stay as they are.
+
+The chip team sends an RTL patch, a bench patch where the bench must see
+the change, and the reason for it. We return the changed DEF and GDS, the
+views of the changed level (for the bank its LEF and a Liberty file per
+corner), the timing and product rules reports, and a sign-off report of
+the rehearsal kind, which holds the base layout frozen apart from its
+connections.
+
+The low byte of the ``ID`` register is the revision, driven by one tie
+cell pair per bit. Each metal revision moves the byte to its next value
+by tie connections alone, so software can tell two layouts apart. The
+base reads ``0x4A4E4C01``.
+
 Open items
 ----------
 
