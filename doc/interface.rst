@@ -422,7 +422,7 @@ numbers and unlisted bits read 0, and writes to them are ignored.
 =========  ==================  ============  ==========  =========================================================
 Number     Name                Access        Reset       Fields
 =========  ==================  ============  ==========  =========================================================
-0x00       ``ID``              RO            0x4A4E4C01
+0x00       ``ID``              RO            0x4A4E4C01  [31:8] 0x4A4E4C, [7:0] layout revision
 0x01       ``CONTROL``         RW            0x00000003  [0] ingress_enable, [1] drain_enable
 0x02       ``STATUS``          RO            0           [7:0] ring slots in use (0 to 128),
                                                          [15:8] valid index entries,
@@ -447,6 +447,9 @@ Number     Name                Access        Reset       Fields
 0x24-0x27  ``MEM_DATA0..3``    RO            0           bits [31:0], [63:32], [95:64], [127:96] of the word read
 =========  ==================  ============  ==========  =========================================================
 
+* ``ID[7:0]`` holds the layout revision of the block, 0x01 at the base
+  layout. A metal-only revision sets the next value by moving the tie
+  connections of the bits that change. ``ID[31:8]`` never changes.
 * The counters are 32 bits wide and wrap.
 * ``STATUS`` is a snapshot at the core cycle of the read.
 * ``ERROR_INJECT`` inverts bit 0 of the stored CRC of exactly one sector

@@ -614,6 +614,13 @@ Floorplan
   each other (one placed MY, since the macro pins are on its west edge)
   across a strip of about 9 um that holds their wrapper registers. The
   CRC engines and stream control sit between the SRAMs and the pins.
+* Each bit of the revision byte (``ID[7:0]``) is driven by one cell of a
+  pair, a ``TIEHIx1`` and a ``TIELOx1``, 16 tie cells in all. Both cells
+  of a pair are kept, the unused one with its output open, and both are
+  fixed in the row beside the read-multiplexer gate that the used one
+  drives. A metal-only revision then changes a bit by moving one short
+  connection to the other cell, with no new cell and no change of
+  placement. ``ID[31:8]`` stays a constant in the read multiplexer.
 
 Pin sides follow the data flow: ingress on the west edge within the
 west arm, drain on the east edge within the east arm, read query and

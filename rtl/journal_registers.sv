@@ -71,6 +71,7 @@ module journal_registers (
   logic [31:0]         counter [COUNTERS];
   logic [31:0]         read_value;
   logic [7:0]          counter_index;
+  logic [7:0]          revision;
 
   // ACCESS DECODE
 
@@ -193,6 +194,14 @@ module journal_registers (
     end
   end
 
+  // REVISION BYTE
+
+  revision_ties #(
+    .VALUE (ID_VALUE[7:0])
+  ) u_revision (
+    .revision (revision)
+  );
+
   // READ MUX
 
   assign counter_index = acc_addr - ADDR_COUNTER_FIRST;
@@ -200,7 +209,7 @@ module journal_registers (
   always_comb begin
     read_value = '0;
     case (acc_addr)
-      ADDR_ID:           read_value = ID_VALUE;
+      ADDR_ID:           read_value = {ID_VALUE[31:8], revision};
       ADDR_CONTROL:      read_value = {30'd0, control};
       ADDR_STATUS:       read_value = {7'd0, st_overflow_nonzero, st_serve_queued, st_index_valid, st_ring_used};
       ADDR_ERROR:        read_value = {28'd0, error};

@@ -17,6 +17,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 	$(BANK_VIEWS)/journal_bank.lib
 
+# REVISION TIES
+# kept from the netlist on, and fixed beside the read multiplexer after global placement
+export REVISION_TIES = u_registers.u_revision.*
+export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/journal/revision_keep.tcl
+
 # FLOORPLAN
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -39,7 +44,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/journal/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/journal/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/padding.tcl
