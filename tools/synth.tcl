@@ -44,6 +44,23 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# TIE CELLS OF THE RTL
+# The revision byte's ties stay in pairs, the unused one with its output open, and each used one
+# drives its reader without buffers. Without dont_touch the constants fold into the read
+# multiplexer and the open ties go, so a metal revision could not change the byte.
+set rtl_ties {}
+foreach cell [get_cells -hierarchical *] {
+    if {[string match TIE* [get_property $cell ref_name]]} {
+        lappend rtl_ties $cell
+    }
+}
+if {[llength $rtl_ties]} {
+    set_dont_touch $rtl_ties
+    set tie_nets [get_nets -of_objects [get_pins -of_objects $rtl_ties]]
+    set_dont_touch [lmap net $tie_nets {expr {[llength [get_pins -of_objects $net]] > 1 ? $net : [continue]}}]
+    puts "tie cells of the RTL kept: [llength $rtl_ties]"
+}
+
 set_thread_count $threads
 
 # Synthesis aims below the period to leave room for the scan swap, placement and the clock tree.
