@@ -30,6 +30,7 @@
       "rtl/reset_sync.sv",
       "rtl/sram_256x64.sv",
       "rtl/register_bridge.sv",
+      "rtl/revision_ties.sv",
       "rtl/journal_registers.sv",
       "rtl/index_entry.sv",
       "rtl/index_filter.sv",

@@ -11,7 +11,9 @@ three R2 findings and the two M findings are serious, the rest minor.
 Findings S-1 to S-8 are mutants that survive the bench. S-1 to S-6 and S-8
 lie in logic whose change the journal can never produce or no port shows,
 as worked through below the table, so no bench run can kill them and the
-design stays as it is. S-7 is open as a miss of the bench.
+design stays as it is. S-7 is open as a miss of the bench. Findings E-1
+to E-5 come from the review of the plan for metal-only ECOs and are all
+serious.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +284,47 @@ design stays as it is. S-7 is open as a miss of the bench.
      - None. A discard's entry is never reused before its done, as worked
        through below, so the discard release never decrements.
      - this argument
+   * - E-1
+     - A rehearsal run as a variant of the base configuration reads the
+       base RTL, bench and netlist, so ``rtl``, ``equiv`` and the gate
+       simulation fail on the changed layout (the bench expects ``ID``
+       0x4A4E4C01).
+     - serious
+     - Each rehearsal has a configuration of its own over a copy of the
+       design that make patches, with the copy's netlist as the synthesized
+       one.
+     - rehearsals R16 and R17
+   * - E-2
+     - Excepting the spare cells from the frozen check would hide a spare
+       that the ECO resized or moved, and those are the cells an ECO
+       touches.
+     - serious
+     - No exception. The kept base layers already allow new connections.
+     - ``frozen`` in R16 and R17
+   * - E-3
+     - Spares inserted after the scan stitch sit off the chains, and a spare
+       clock gate with a tied test enable stops its registers in shift.
+     - serious
+     - Spares are made before the first global placement, spare flops are
+       stitched, spare clock gates have ``SE`` on ``scan_en``, and an own
+       check finds every flop on a chain.
+     - chain check and scan shift in R15
+   * - E-4
+     - A start database rebuilt in the same run proves a metal-only change
+       against that build, not against the released masks.
+     - serious
+     - The release record gives digests of each level's DEF and GDS, and the
+       ECO stage stops when the rebuilt start differs from them.
+     - ``make eco-digest-bad``, R16, R17
+   * - E-5
+     - A bank ECO is invisible to the top's frozen check, since the bank
+       macro stays in place, and the top's ``levels`` would judge the base
+       bank.
+     - serious
+     - The bank rehearsal's top configuration reads the changed bank's RTL,
+       views, GDS and sign-off report, keeps its own frozen check, and the
+       rules report runs on the changed databases.
+     - R17
 
 Surviving mutants
 -----------------

@@ -53,6 +53,7 @@ set before [net_pins $block]
 unset_case_analysis [get_ports scan_en]
 
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0
 source $::env(ECO_HOLD_TCL)
 detailed_placement
