@@ -10,7 +10,8 @@ ECO_TOP_LAYER_journal_bank = M6
 ECO_TOP_LAYER_journal = M7
 ECO_GRT_journal_bank = $(PRODUCT_PLATFORM)/fastroute.tcl
 ECO_GRT_journal = $(PRODUCT_PLATFORM)/fastroute.tcl flow/top_global_route.tcl
-# The top's GDS holds the bank's, so the top's base check covers both levels.
+# The top's GDS holds the bank's, so the top's base check covers both levels. The bank rehearsal
+# takes it too, since it merges the top's GDS again.
 ECO_BASE_journal_bank = journal_bank
 ECO_BASE_journal = journal_bank journal
 
@@ -104,7 +105,7 @@ REHEARSAL_BANK_EDITS = tests/cases/eco_bank_ready.tcl
 
 rehearsal-bank-eco: $(BANK)/6_final.def $(BANK)/6_final.gds $(TOP)/6_final.def $(TOP)/6_final.gds $(BANK_VIEWS) \
 		$(REHEARSAL_BANK_PATCHES) $(REHEARSAL_BANK_EDITS) flow/eco_route.tcl
-	$(call eco_base_check,journal_bank)
+	$(call eco_base_check,journal)
 	rm -rf $(REHEARSAL_BANK)
 	$(call rehearsal_copy,$(REHEARSAL_BANK),$(REHEARSAL_BANK_PATCHES))
 	$(call rehearsal_synth,$(REHEARSAL_BANK),journal_bank)
