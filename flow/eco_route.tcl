@@ -132,9 +132,30 @@ foreach settings $::env(ECO_GLOBAL_ROUTE_TCL) {
 }
 global_route -start_incremental
 
+# The tie cells, spare cells and their nets are dont_touch, which also bars a change of their
+# connections. The flag is lifted for the edit lists and set again after them, also on each new
+# net that a dont_touch cell drives.
+set held_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+set held_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+foreach object [concat $held_insts $held_nets] {
+    $object setDoNotTouch 0
+}
+
 foreach edits $::env(ECO_EDITS) {
     puts "eco: edit list $edits"
     source $edits
+}
+
+foreach object [concat $held_insts $held_nets] {
+    $object setDoNotTouch 1
+}
+foreach name $::eco_nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+            $net setDoNotTouch 1
+        }
+    }
 }
 if {![llength $::eco_nets]} {
     error "eco: the edit lists change no connection"
