@@ -53,10 +53,12 @@ eco_gds = rm -rf $(call eco_results,$(1),$(4)) build/$(1)/orfs/objects/asap7/$(1
 		|| { grep -E "Error|ERROR" $(2)/gds.log | tail -5; exit 1; }; \
 	cp $(call eco_results,$(1),$(4))/6_final.gds $(2)/6_eco.gds
 
-# $(call eco_bank_views,DIR) writes the bank's LEF and a Liberty view per corner from DIR/6_eco.odb.
+# $(call eco_bank_views,DIR) writes the bank's LEF and a Liberty view per corner from DIR/6_eco.odb, on
+# the open extractor's SPEF of DIR/6_eco.def.
 eco_bank_views = rm -rf $(1)/views && mkdir -p $(1)/views && \
+	$(call extract_stage,$(1)/6_eco,$(BANK_LEFS)) && \
 	for corner in $(BANK_VIEW_CORNERS); do \
-		STAGE_DB=$(1)/6_eco.odb STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(BANK_SRAM_LIB)" \
+		STAGE_DB=$(1)/6_eco.odb STAGE_SDC=constraints/journal_bank.sdc STAGE_LIBS="$(BANK_SRAM_LIB)" STAGE_SPEF=$(1)/6_eco.spef \
 			STAGE_CORNERS=$$corner PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=bank SIGNOFF_MODE=func TIMING_VIEW=1 \
 			VIEW_DIR=$(1)/views $(call pnr_script,flow/write_views.tcl,$(1)/views/$$corner.log) || exit 1; \
 	done && cp $(1)/views/journal_bank_slow.lib $(1)/views/journal_bank.lib

@@ -59,6 +59,9 @@ set buffered 0
 while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry net depth
+
+    # A spare clock gate has its output open until an ECO connects it.
+    if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
         set inst [$iterm getInst]
