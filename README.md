@@ -15,18 +15,27 @@ four bank copies in the quadrants, the column and arms of the top's own logic, t
 the commit log in the column, clock routing shown, signal routing and supplies hidden. The
 routed bank is in `doc/figures/journal_bank.png` (run R10).*
 
-**Status: signed off at both levels.** `journal_bank` and `journal` have SIGNOFF PASS, and the
-project's own checks pass on the routed databases. Release 1.0 is the release run R13, which
-ran `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 4be6376 and passed
-sign-off's release bars at both levels (record `runs/r13_release.rst`). The figures below come
-from that run. One target of the project's own is open: global routing of the top
-leaves 2 gcell edges one track over before detailed routing, against zero (detailed routing ends
-with no marker). It stands in `signoff/pending`.
+**Status: release 1.0 is signed off at both levels; release 1.1 is in progress.** Release 1.0 is
+the release run R13, which ran `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit 4be6376 and passed sign-off's release bars at both levels (record
+`runs/r13_release.rst`). That commit still builds release 1.0, and the table below gives its
+figures.
+
+The main branch now holds the base of release 1.1, which is ready for metal-only ECOs: spare-cell
+groups at both levels, the revision byte of `ID` from tie cells, and a scripted metal-only ECO
+stage of each level with two rehearsals (`make rehearsal-revision`, `make rehearsal-bank`). In the
+working build (R15) the bank has SIGNOFF PASS at setup +108.7 ps and hold +10.1 ps, and the top's
+routed stage reads setup +14.0 ps and hold +9.2 ps. Release 1.1 has had no clean release run yet,
+and its rehearsals are not yet signed off, so its figures are not in the table. One target of the
+project's own is open: global routing of the top leaves 1 gcell edge one track over before
+detailed routing, against zero (detailed routing ends with no marker). It stands in
+`signoff/pending`.
 
 `INDEX_ENTRIES` is 20. The RTL is frozen at commit 06cb7ae, the last change of `rtl/`, which
 followed the timing of the top at 20 entries (R08, R09) and the arming of the RTL assertions in
-gate-level runs (R10). Later RTL changes need a reason from a report, a review finding or a
-failing test. The chip team's notes are in `doc/integration.rst`.
+gate-level runs (R10). Since then one change has been made, with its reason: the revision byte of
+`ID` comes from tie cells behind a wrapper (commit d408fd7), so that a metal-only revision can
+change it. Later RTL changes need a reason from a report, a review finding or a failing test. The chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
@@ -79,6 +88,8 @@ routing, against about 113,000 in the customer's estimate. The scan shift simula
 | `make checks`, `make checks-bad` | the own checks on the routed databases, and each check on its bad input |
 | `make handoff`, `make handoff-checks-bad` | the hand-off views under `build/handoff` with their checks, and each view check on its bad input |
 | `make pictures` | the layout pictures in `doc/figures` |
+| `make rehearsal-revision`, `make rehearsal-bank` | the two metal-only ECO rehearsals on the rebuilt base, with their sign-off |
+| `make feed-points` | the top's bump feed points in its sign-off configuration, from the bump array |
 
 Sign-off's figures are recorded in `runs/signoff.csv` by a run of their own
 (`signoff run signoff/NAME.toml --record`) once a level passes.
