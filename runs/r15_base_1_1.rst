@@ -27,6 +27,9 @@ bank cells, placed                  9,997                10,016
 bank spare groups, cells            none                 16, 128
 top setup, SS (flow, final)         +37.4 ps             +14.0 ps
 top hold, FF (flow, final)          +5.3 ps              +9.2 ps
+top setup, SS (sign-off)            +38.2 ps             +11.9 ps
+top hold, FF (sign-off)             +6.1 ps              +9.3 ps
+top power (estimate)                149.6 mW             149.7 mW
 top cells at synthesis              37,053               37,347
 top cells, final                    51,955               51,312
 top spare groups, cells             none                 29, 232
@@ -42,5 +45,10 @@ The base digests in ``runs/base_layout.sha256`` were written from this build (``
 base-digests``). The GDS of both levels is written without dates (R14), so a clean build of the
 same commit must give the same four digests; that is not yet shown by a clean run.
 
-Not run at the time of this record: the whole sign-off of the top at this base, the own checks
-and flat timing, and the hand-off views.
+The top's whole sign-off run with ``--record``, after the bank's, gave::
+
+    SIGNOFF PASS journal: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Not run at the time of this record: the own checks on the routed databases (flat timing,
+insertion, scan shift of the top, spread and chain checks), the hand-off views, and a clean
+release run.

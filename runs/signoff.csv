@@ -6,19 +6,19 @@ journal,bench_drain_rate_pct,100
 journal,bench_ingress_rate_pct,100
 journal,bench_serve_hold_max_cycles,762
 journal,bench_stall_rate_pct,10.95
-journal,cell_area_um2,7940.56
+journal,cell_area_um2,7856.71
 journal,core_area_um2,74276.4
 journal,die_area_um2,74649.6
 journal,excepted_endpoints,228
 journal,exceptions,7
-journal,hold_slack_ns,0.00605
+journal,hold_slack_ns,0.009289
 journal,max_delays_ns,1.176
 journal,period_ns,1.176
-journal,power_mw,149.573
-journal,setup_slack_ns,0.038173
-journal,synth_cells,37053
-journal,timed_endpoints,46612
-journal,wire_length_um,639177
+journal,power_mw,149.661
+journal,setup_slack_ns,0.011923
+journal,synth_cells,37341
+journal,timed_endpoints,46670
+journal,wire_length_um,639432
 journal_bank,bench_commit_latency_max_cycles,6
 journal_bank,bench_drain_latency_max_cycles,19
 journal_bank,bench_drain_latency_mean_cycles,19

@@ -22,6 +22,10 @@ R12  journal       final             0 (+37.4)   0         5.3        n/a       
 R12  journal       sign-off          0 (+38.2)   0         6.1        n/a       0      7,941       r12_top_closure.rst
 R13  journal_bank  release           0 (+106.1)  0         9.9        n/a       0      1,587       r13_release.rst
 R13  journal       release           0 (+38.2)   0         6.1        2         0      7,941       r13_release.rst
+R14  journal_bank  final             0 (+106.2)  0         10.2       n/a       0      1,587       r14_bank_open_parasitics.rst
+R15  journal_bank  sign-off          0 (+108.7)  0         10.1       n/a       0      1,593       r15_base_1_1.rst
+R15  journal       global route      0 (+42.2)   0         10.0       1         n/a    7,946       r15_base_1_1.rst
+R15  journal       sign-off          0 (+11.9)   0         9.3        n/a       0      7,857       r15_base_1_1.rst
 ===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 
 The DRC count of a sign-off row is the sign-off deck's markers in rules that stock blocks do

@@ -24,8 +24,8 @@ figures.
 The main branch now holds the base of release 1.1, which is ready for metal-only ECOs: spare-cell
 groups at both levels, the revision byte of `ID` from tie cells, and a scripted metal-only ECO
 stage of each level with two rehearsals (`make rehearsal-revision`, `make rehearsal-bank`). In the
-working build (R15) the bank has SIGNOFF PASS at setup +108.7 ps and hold +10.1 ps, and the top's
-routed stage reads setup +14.0 ps and hold +9.2 ps. Release 1.1 has had no clean release run yet,
+working build (R15) both levels have SIGNOFF PASS: the bank at setup +108.7 ps and hold +10.1 ps,
+the top at setup +11.9 ps and hold +9.3 ps. Release 1.1 has had no clean release run yet,
 and its rehearsals are not yet signed off, so its figures are not in the table. One target of the
 project's own is open: global routing of the top leaves 1 gcell edge one track over before
 detailed routing, against zero (detailed routing ends with no marker). It stands in
