@@ -7,3 +7,10 @@ KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_R
 four_state = ( mkdir -p $(1) && ls rtl/*.sv rtl/models/*.sv > $(1)/files.f && printf '%s\n' $(KIT_CELL_MODELS) >> $(1)/files.f \
 	&& echo tb/xcheck_tb.sv >> $(1)/files.f \
 	&& $(POPPY) sim -f $(1)/files.f --top xcheck_tb --seed 1 $(2) > $(1)/run.log 2>&1 )
+
+# BANK BENCH OF THE BANK REHEARSAL
+# $(call bank_bench,DIR,OUTPUT_DIR) runs the bank-level bench tests/cases/eco_bank_ready_tb.sv on the
+# bank RTL under DIR (a rehearsal copy, or . for the base) and keeps its log in OUTPUT_DIR/run.log.
+bank_bench = ( mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(BANK_SOURCES) rtl/models/fakeram_256x128.sv) > $(2)/files.f \
+	&& printf '%s\n' $(KIT_CELL_MODELS) tests/cases/eco_bank_ready_tb.sv >> $(2)/files.f \
+	&& $(POPPY) sim -f $(2)/files.f --top eco_bank_ready_tb +period_ns=1.176 > $(2)/run.log 2>&1 )
