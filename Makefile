@@ -15,7 +15,7 @@ SIGNOFF_FLAGS ?=
 
 # LANDING CHECKS
 CI_STEPS = ci-lock ci-feed-points ci-function-top ci-function-bank ci-bank-place ci-equivalence ci-floorplan floorplan-check-bad \
-	ci-early-bank ci-top-synth ci-early-top ci-xcheck ci-checks ci-scan-bank
+	ci-early-bank ci-top-synth ci-early-top ci-xcheck ci-checks ci-scan-bank ci-rehearsal-bench
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -95,6 +95,9 @@ include tools/simulation.mk
 
 # FOUR-STATE RESET CHECK
 # The second run skips the reset and must fail, so that the check is seen to catch unknown outputs.
+ci-rehearsal-bench:
+	$(MAKE) --no-print-directory rehearsal-bank-bench rehearsal-bank-bench-bad
+
 ci-xcheck:
 	$(call four_state,build/xcheck/good,) || { tail -5 build/xcheck/good/run.log; exit 1; }
 	grep -F "xcheck PASS" build/xcheck/good/run.log
@@ -213,12 +216,12 @@ PICTURE_LEFS = $(PRODUCT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 doc/figures/journal_bank.png: build/journal_bank/6_final.def scripts/layout_picture.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash scripts/layout_picture.tcl > build/picture_journal_bank.log 2>&1
+		openroad -gui -no_splash scripts/layout_picture.tcl > build/picture_journal_bank.log 2>&1
 
 doc/figures/journal.png: build/journal/6_final.def build/journal_bank/views/journal_bank.lef scripts/layout_picture.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS) build/journal_bank/views/journal_bank.lef" PICTURE_DEF=$< PICTURE_PNG=$@ \
 		PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash scripts/layout_picture.tcl > build/picture_journal.log 2>&1
+		openroad -gui -no_splash scripts/layout_picture.tcl > build/picture_journal.log 2>&1
 
 pictures: doc/figures/journal_bank.png doc/figures/journal.png
 

@@ -15,7 +15,7 @@ ECO_GRT_journal = $(PRODUCT_PLATFORM)/fastroute.tcl flow/top_global_route.tcl
 ECO_BASE_journal_bank = journal_bank
 ECO_BASE_journal = journal_bank journal
 
-.PHONY: base-digests eco-digest-bad rehearsal-bank rehearsal-revision
+.PHONY: base-digests eco-digest-bad rehearsal-bank rehearsal-revision rehearsal-bank-bench rehearsal-bank-bench-bad
 
 # The digests are taken from a release build and committed with its record.
 base-digests: build/journal_bank/6_final.def build/journal_bank/6_final.gds build/journal/6_final.def build/journal/6_final.gds
@@ -125,6 +125,21 @@ rehearsal-bank-eco: $(BANK)/6_final.def $(BANK)/6_final.gds $(TOP)/6_final.def $
 rehearsal-bank: rehearsal-bank-eco
 	$(SIGNOFF) run signoff/rehearsal_bank.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/rehearsal_bank_top.toml -j $(SIGNOFF_CORES)
+
+# The bank-level bench of the bank rehearsal passes on the patched RTL, and fails on the base RTL
+# at the cycle that the change moves.
+REHEARSAL_BANK_BENCH = $(REHEARSAL)/bank_bench
+
+rehearsal-bank-bench: $(REHEARSAL_BANK_PATCHES) tests/cases/eco_bank_ready_tb.sv
+	$(call rehearsal_copy,$(REHEARSAL_BANK_BENCH),$(REHEARSAL_BANK_PATCHES))
+	$(call bank_bench,$(REHEARSAL_BANK_BENCH),$(REHEARSAL_BANK_BENCH)/patched) || { tail -5 $(REHEARSAL_BANK_BENCH)/patched/run.log; exit 1; }
+	! grep -F "BENCH FAIL" $(REHEARSAL_BANK_BENCH)/patched/run.log
+	grep -x "BENCH PASS" $(REHEARSAL_BANK_BENCH)/patched/run.log
+
+rehearsal-bank-bench-bad: tests/cases/eco_bank_ready_tb.sv
+	$(call bank_bench,.,$(REHEARSAL_BANK_BENCH)/base) || { tail -5 $(REHEARSAL_BANK_BENCH)/base/run.log; exit 1; }
+	! grep -x "BENCH PASS" $(REHEARSAL_BANK_BENCH)/base/run.log
+	grep -F "expected 00 after the second edge with rst_n high" $(REHEARSAL_BANK_BENCH)/base/run.log
 
 # REVISION REHEARSAL
 # The revision byte moves from 0x01 to 0x02 by tie connections alone: bit 0 goes to its TIELO
