@@ -143,6 +143,19 @@ foreach {kind patterns} $kinds {
     puts [format "%-12s %7d %7s um  %s at %s %s%s" $kind [llength $places] [microns $distance] $name \
         [microns $x] [microns $y] $verdict]
 }
+# Where each group stands: the centre of its cells, for the integration notes.
+foreach group [lsort -integer [dict keys $groups]] {
+    set sx 0.0
+    set sy 0.0
+    set members [dict get $groups $group]
+    foreach member $members {
+        lassign $member kind x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set count [llength $members]
+    puts [format "group %3d at %8s %8s um, %d cells of the listed kinds" $group [microns [expr {$sx / $count}]] [microns [expr {$sy / $count}]] $count]
+}
 if {[llength $loose]} {
     puts "spare cells not fixed: [llength $loose] ([join [lrange $loose 0 4] {, }])"
     set failed 1
