@@ -101,15 +101,15 @@ handoff-checks:
 	mkdir -p $(HANDOFF_CHECKS)
 	$(call handoff_check,$(HANDOFF_PYTHON) scripts/check_gds.py --gds $(HANDOFF)/journal.gds $(HANDOFF_GDS_CELLS),$(HANDOFF_CHECKS)/gds.rpt)
 	$(call handoff_check,python3 scripts/check_abstract.py --lef $(HANDOFF)/journal.lef $(HANDOFF_LEF_REFERENCE),$(HANDOFF_CHECKS)/abstract.rpt)
-	# every model at its own corner
-	status=0; for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	$(call handoff_check,python3 scripts/check_pin_order.py --csv doc/journal_pins.csv --def $(HANDOFF_DEF),$(HANDOFF_CHECKS)/pins.rpt)
+	# every model at its own corner; handoff_check sets status itself, so the tally is failed
+	failed=0; for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 		tag=$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/'); \
 		$(call port_timing,routed,$$corner,$$mode,$(HANDOFF_CHECKS)/routed_$${tag}_$$mode.txt) || exit 1; \
 		$(call port_timing,model,$$corner,$$mode,$(HANDOFF_CHECKS)/model_$${tag}_$$mode.txt,$(HANDOFF)/journal_$${tag}_$$mode.lib) \
 			|| exit 1; \
-		$(call handoff_check,$(LIBERTY_CHECK),$(HANDOFF_CHECKS)/liberty_$${tag}_$$mode.rpt) || status=1; \
-	done; done; exit $$status
-	$(call handoff_check,python3 scripts/check_pin_order.py --csv doc/journal_pins.csv --def $(HANDOFF_DEF),$(HANDOFF_CHECKS)/pins.rpt)
+		$(call handoff_check,$(LIBERTY_CHECK),$(HANDOFF_CHECKS)/liberty_$${tag}_$$mode.rpt) || failed=1; \
+	done; done; exit $$failed
 
 # Each check must fail on its bad input, made from the good view by a case in tests/cases;
 # this target passes only when all four do.
