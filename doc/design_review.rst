@@ -308,14 +308,15 @@ serious.
      - Spares are made before the first global placement, spare flops are
        stitched, spare clock gates have ``SE`` on ``scan_en``, and an own
        check finds every flop on a chain.
-     - chain check and scan shift in R15
+     - chain check and scan shift in R15 and R18
    * - E-4
      - A start database rebuilt in the same run proves a metal-only change
        against that build, not against the released masks.
      - serious
      - The release record gives digests of each level's DEF and GDS, and the
        ECO stage stops when the rebuilt start differs from them.
-     - ``make eco-digest-bad``, R16, R17
+     - ``make eco-digest-bad``, R16, R17, and R18, whose clean build
+       equals the digests
    * - E-5
      - A bank ECO is invisible to the top's frozen check, since the bank
        macro stays in place, and the top's ``levels`` would judge the base
@@ -324,7 +325,9 @@ serious.
      - The bank rehearsal's top configuration reads the changed bank's RTL,
        views, GDS and sign-off report, keeps its own frozen check, and the
        rules report runs on the changed databases.
-     - R17
+     - R17, where the top's ``levels`` passes on the changed bank. The
+       top's own ``frozen`` stays open (sign-off refuses a layout equal to
+       its start), and the base check of the rebuilt top stands in.
 
 Surviving mutants
 -----------------

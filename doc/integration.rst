@@ -7,11 +7,11 @@ copies, the header SRAM and the commit log in its column, and the logic of
 the ingress, drain, index and register port around them, 18 SRAMs in all.
 The core clock ``clk`` runs at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
-The figures below come from run R12, the routed top at 20 index entries
-and its sign-off run, with the bank of run R10, and from the hand-off views
-written from those databases. Both levels have SIGNOFF PASS there, and the
-release run R13 repeats them from a clean checkout (README). Figures that
-rest on the SRAMs' typical-only views are marked as estimates.
+The figures below come from run R18, the release run of release 1.1 from
+a clean checkout, with its sign-off runs of both levels and the hand-off
+views written from its databases. Both levels have SIGNOFF PASS there.
+Figures that rest on the SRAMs' typical-only views are marked as
+estimates.
 
 
 Outline and placement
@@ -59,7 +59,7 @@ Pins
 
 The block has 1,261 signal pins and the two supply pins. Every signal pin
 lies on the outline with its own shape, one pin to a shape. The positions
-below are those of the R12 database. The pin order
+below are those of the R18 database. The pin order
 file (``journal_pins.csv``) lists every pin with its side, its position
 along the side in um and its layer. Sides run clockwise from the west, and
 each side is listed from its low end (from the south on the west and east
@@ -128,11 +128,11 @@ share and is not part of this budget.
 ==========================  ====================  ======
 Figure                      Value                 Run
 ==========================  ====================  ======
-power of the block          149.6 mW (estimate)   R12
-SRAMs, banks included       130.9 mW (estimate)   R12
-static drop, ``VDD``        1.74% (12.2 mV)       R12
-static drop, ``VSS``        1.76% (12.3 mV)       R12
-static drop, a bank         0.159%                R10
+power of the block          149.7 mW (estimate)   R18
+SRAMs, banks included       131.2 mW (estimate)   R18
+static drop, ``VDD``        1.74% (12.2 mV)       R18
+static drop, ``VSS``        1.76% (12.3 mV)       R18
+static drop, a bank         0.160%                R18
 ==========================  ====================  ======
 
 
@@ -148,10 +148,10 @@ the east edge) should balance their flops against that arrival.
 =================================================  ==========  ==========  ==========  ======
 Insertion from the ``clk`` pin                     SS          TT          FF          Run
 =================================================  ==========  ==========  ==========  ======
-mean arrival at the top's registers                409.4 ps    291.5 ps    223.8 ps    R12
-model, earliest sink (a bank's flops)              354.8 ps                            R12
-model, latest sink (an SRAM, estimate)             459.5 ps                            R12
-flat, latest sink in the banks and the top         508.5 ps                271.3 ps    R12
+mean arrival at the top's registers                421.8 ps    300.0 ps    230.3 ps    R18
+model, earliest sink (a bank's flops)              379.7 ps                            R18
+model, latest sink (an SRAM, estimate)             499.1 ps                            R18
+flat, latest sink in the banks and the top         519.6 ps                280.6 ps    R18
 =================================================  ==========  ==========  ==========  ======
 
 The model figures are the clock tree paths of the Liberty views at a port
@@ -161,8 +161,8 @@ on the flat insertion is 600 ps.
 
 ``clk_reg`` is the 10 ns register port clock and is asynchronous to
 ``clk``. Its tree reaches only the register front end, with an insertion
-of 71.5 to 76.8 ps at SS (R12 model) and a mean arrival of 105.3 ps at SS
-and 53.7 ps at FF (R12). No path between the two clocks needs balancing
+of 64.2 to 78.5 ps at SS (R18 model) and a mean arrival of 95.5 ps at SS
+and 48.3 ps at FF (R18). No path between the two clocks needs balancing
 at the chip, because every crossing passes a synchronizer and is bounded
 inside the block.
 
@@ -197,8 +197,8 @@ stage is bounded to 1,176 ps instead (section Resets). The scan budgets
 are 40% of the period of the chain's clock.
 
 In mode ``func`` the constraints hold ``scan_en`` at 0, and in ``shift`` at
-1. The worst setup slack of the routed top is +38.2 ps in ``func`` and
-+0.88 ns in ``shift`` at SS, and the worst hold slack +6.1 ps at FF (R12).
+1. The worst setup slack of the routed top is +11.9 ps in ``func`` and
++0.89 ns in ``shift`` at SS, and the worst hold slack +9.3 ps at FF (R18).
 
 
 Resets
@@ -229,23 +229,23 @@ Scan
 ----
 
 Scan is full scan with one clock domain to a chain. The chain lengths
-below are those stitched in R12 and in the bank's run R10. The shift clock is
+below are those stitched in R18. The shift clock is
 ``clk`` at 10 ns for the 63 chains on ``clk`` and ``clk_reg`` at 10 ns for
 chain 63. Shift runs with ``scan_en`` held at 1 by the tester.
 
 =========  ========  ===================================  ======  ==============
 Bits       Clock     Chains                               Count   Flops a chain
 =========  ========  ===================================  ======  ==============
-[7:0]      clk       ``u_bank0``, straight to its pins    8       229 to 230
-[15:8]     clk       ``u_bank1``                          8       229 to 230
-[23:16]    clk       ``u_bank2``                          8       229 to 230
-[31:24]    clk       ``u_bank3``                          8       229 to 230
-[62:32]    clk       the top's own logic                  31      341, 322 on the last
+[7:0]      clk       ``u_bank0``, straight to its pins    8       231 to 232
+[15:8]     clk       ``u_bank1``                          8       231 to 232
+[23:16]    clk       ``u_bank2``                          8       231 to 232
+[31:24]    clk       ``u_bank3``                          8       231 to 232
+[62:32]    clk       the top's own logic                  31      342, 321 on the last
 [63]       clk_reg   the register front end               1       65
 =========  ========  ===================================  ======  ==============
 
 The scan shift simulation passes all 64 chains through the routed netlists
-of the top and the bank copies (R12).
+of the top and the bank copies (R18).
 
 
 Views
@@ -294,64 +294,111 @@ Each view is checked once on the final databases, and each check fails on
 its bad input (``make handoff-checks-bad``).
 
 =================================  ============================================================  =======
-Check                              Result on R12                                                 Verdict
+Check                              Result on R18                                                 Verdict
 =================================  ============================================================  =======
 GDS cells                          4 bank copies with layout, 17 + 1 SRAM cells placed (empty)   PASS
 LEF read back against the DEF      1,263 pins and 1,513 shapes equal, 844 and 1,350 reserved     PASS
                                    tracks open, every M8 and M9 supply wire obstructed
-Liberty at SS against the routed   worst difference 1.14 ps in setup, 0.69 ps in hold, clock     PASS
-design, func and shift             insertion within 0.01 ps (limit 5 ps), reset pins not judged
 pin order against the DEF          1,261 rows in order, side, position and layer                 PASS
+Liberty at SS against the routed   worst difference 5.15 ps in setup (``rq_lba[3]``, model       FAIL
+design, func and shift             458.3 ps, routed 453.2 ps), 1.16 ps in hold
+Liberty at TT, func and shift      worst difference 2.98 ps in setup, 0.58 ps in hold            PASS
+Liberty at FF, func and shift      worst difference 2.24 ps in setup, 0.46 ps in hold            PASS
+clock insertion of the models      within 0.01 ps at every corner                                PASS
 rules report, top                  0 trunk pieces, 0 unpadded cells, 0 wires on reserved tracks  PASS
 rules report, bank                 0 trunk pieces, 0 unpadded cells, 0 wires on reserved tracks  PASS
 =================================  ============================================================  =======
 
 The Liberty check times every data port of the model in a wrapper and of
 the routed design under the same constraints, with the port budgets
-counted from the clock edge at the port, and compares the slacks. The
-reset pins are not judged, for the reason given in section Resets (the
-model gives them +347.5 ps and +68.5 ps of setup slack at SS). The TT and FF models are not checked.
+counted from the clock edge at the port, and compares the slacks with a
+tolerance of 5 ps. The reset pins are not judged, for the reason given in
+section Resets (the model gives them +369.4 ps and +61.2 ps of setup slack
+at SS). The SS model is optimistic by 5.15 ps on ``rq_lba[3]``, the input
+that also limits the block's setup at sign-off (+11.9 ps). The chip team
+should allow that much on paths into ``rq_lba`` when it times the block
+with the SS model. The release run reported this check as passing, because
+the hand-off target let a later passing corner hide an earlier failing
+one. The target is fixed, and the item stays open.
 
 
 Metal-only changes
 ------------------
 
-Release 1.1 can take a change after the base layers are frozen. Spare cell
-groups stand at both levels, as the specification gives them, and every
-copy of the bank holds the same groups. A group holds inverters, NAND2,
-NOR2, an AO22, a buffer, an ``SDFHx1`` flop on the scan chain and clock
-``clk``, and an ICG clock gate, with inputs tied and outputs open.
+Release 1.1 can take a change after the base layers are frozen. Spare
+cell groups stand at both levels, 16 in each bank copy and 29 in the top's
+column and arms, on a 36 um pitch derived in the specification (section
+Spare cells). Each group holds an inverter, a NAND2, a NOR2, an AO22, a
+buffer, an ``SDFHx1`` flop and an ICG clock gate, all RVT, with a tie cell
+for their inputs. Every standard cell of the logic lies within 30 um of a
+group, and within 18.3 um in a bank and 24.1 um in the top (R18). The
+spare flops are clocked by ``clk`` and sit on the scan chains, and the
+spare clock gates take ``scan_en`` as their test enable. The cells are
+named ``spare_GROUP_KIND`` (``spare_13_flop``, for example), and ``make
+checks`` lists each group's centre in ``build/checks/spares_bank.rpt`` and
+``spares_top.rpt``. The groups are highlighted in the layout pictures.
 
-A metal-only change moves connections only. It can rewire existing and
+A metal-only change moves connections only. It can rewire existing cells,
 spare cells and the tie cells, and it cannot add, move, resize or remove a
-cell, so a change that needs more gates than a nearby group holds, or a
-stronger driver, waits for a base-layer release. A change inside the bank
-lands in all four copies. The pins and the outline stay as they are.
+cell. A change that needs more gates than the nearby groups hold, a
+stronger driver or new timing repair therefore waits for a base-layer
+release. A change inside the bank lands in all four copies, and the pins
+and the outline stay as they are.
 
 The chip team sends an RTL patch, a bench patch where the bench must see
-the change, and the reason for it. We return the changed DEF and GDS, the
-views of the changed level (for the bank its LEF and a Liberty file per
-corner), the timing and product rules reports, and a sign-off report of
-the rehearsal kind, which holds the base layout frozen apart from its
-connections.
+the change, and its reason. We rebuild the base, which must equal the
+released digests (below), apply the change with an edit list of
+connections, and route the changed nets. We return the changed DEF and
+GDS, the views of the changed level (for the bank its LEF and a Liberty
+file per corner), the timing and product rules reports, and the sign-off
+reports of the change, which judge the base layers as frozen.
+
+=================================  ================================================================
+Released file (R18)                SHA-256
+=================================  ================================================================
+bank DEF                           ``4966702c61dfdff4c25a978f4d1e293e2aa1e57f9b2c2498ab23d8a8523e54d8``
+bank GDS                           ``ce80e082a80375f10dddd3d034c3ac13331a4de820f036a5a733091f97bbb899``
+top DEF                            ``66249fc397197313b276f27c80d16eb6b2c8abdfceab3657cd4ad2d4bf215347``
+top GDS                            ``1c9d33643358047a3850ec3ab5044c4933ced8576db2daef17295ef7a62d6181``
+=================================  ================================================================
+
+Two rehearsals were run on this base. Neither is released.
+
+===============================  ==================================  ============  ==============
+Rehearsal                        Change                              Nets routed   Verdict
+===============================  ==================================  ============  ==============
+revision (R16)                   ``ID`` revision 0x01 to 0x02        4             SIGNOFF PASS
+bank (R17)                       ``rd_ready`` one cycle longer low   8 a copy      SIGNOFF PASS
+                                 after reset, one spare flop and
+                                 two spare AO22 a copy
+bank, top configuration (R17)    the changed bank in the top         0             SIGNOFF OPEN
+===============================  ==================================  ============  ==============
+
+In both, ``frozen`` counted no cell added, removed, resized or moved, and
+the rules reports stayed at zero. Sign-off's ``frozen`` cannot judge the
+top in the bank rehearsal, because the top's layout does not change, and
+the base check of the rebuilt top stands in for it.
 
 The low byte of the ``ID`` register is the revision, driven by one tie
 cell pair per bit. Each metal revision moves the byte to its next value
-by tie connections alone, so software can tell two layouts apart. The
-base reads ``0x4A4E4C01``.
+by tie connections alone, so software can tell two layouts apart. Release
+1.1 reads ``0x4A4E4C01``.
 
 Open items
 ----------
 
-Both levels have SIGNOFF PASS. One target of the project's own stays
-open, and it stands in ``signoff/pending``.
+Both levels have SIGNOFF PASS. These items of the project's own stay open,
+and they stand in ``signoff/pending``.
 
 =============================  =======================================================================
 Item                           Figure
 =============================  =======================================================================
-global-route overflow, top     2 gcell edges one track over before detailed routing, at the bank 1
-                               and bank 3 corners of the east arm's mouth, where zero is the target;
-                               detailed routing ends with no marker (R12)
+Liberty model at SS            5.15 ps more setup slack on ``rq_lba[3]`` than the routed design,
+                               against a tolerance of 5 ps (R18)
+global-route overflow, top     1 gcell edge one track over before detailed routing, at
+                               (220.6, 115.7) um where the column meets the corners of banks 1 and
+                               3, where zero is the target; detailed routing ends with no marker
+                               (R18)
 =============================  =======================================================================
 
 
@@ -367,7 +414,7 @@ commands in the index, so fewer queries stall on the filter.
 Each entry costs about 500 cells in the query unit. The top's own logic
 synthesizes at 37,053 cells at 20 entries against 31,311 at 12. About
 3,900 of the difference are the eight entries and the rest the timing
-changes of the query unit. All levels hold 65,256 cells after routing (R12). The setting brings
+changes of the query unit. All levels hold 65,528 cells after routing (R18). The setting brings
 the block nearer its planned size and lowers the stall rate, and it leaves
 the write rate unchanged.
 

@@ -26,6 +26,10 @@ R14  journal_bank  final             0 (+106.2)  0         10.2       n/a       
 R15  journal_bank  sign-off          0 (+108.7)  0         10.1       n/a       0      1,593       r15_base_1_1.rst
 R15  journal       global route      0 (+42.2)   0         10.0       1         n/a    7,946       r15_base_1_1.rst
 R15  journal       sign-off          0 (+11.9)   0         9.3        n/a       0      7,857       r15_base_1_1.rst
+R16  journal       ECO sign-off      0 (+11.9)   0         9.3        n/a       0      7,857       r16_revision_rehearsal.rst
+R17  journal_bank  ECO sign-off      0 (+108.4)  0         10.1       n/a       0      1,593       r17_bank_rehearsal.rst
+R18  journal_bank  release           0 (+108.7)  0         10.1       n/a       0      1,593       r18_release_1_1.rst
+R18  journal       release           0 (+11.9)   0         9.3        1         0      7,857       r18_release_1_1.rst
 ===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 
 The DRC count of a sign-off row is the sign-off deck's markers in rules that stock blocks do

@@ -10,26 +10,37 @@ ASAP7 at 850 MHz (SS, 0.63 V, 100 C) under the product's manufacturability rules
 
 ![Layout of the top](doc/figures/journal.png)
 
-*The routed top `journal` (run R12), drawn by `scripts/layout_picture.tcl` (`make pictures`): the
-four bank copies in the quadrants, the column and arms of the top's own logic, the header SRAM and
-the commit log in the column, clock routing shown, signal routing and supplies hidden. The
-routed bank is in `doc/figures/journal_bank.png` (run R10).*
+*The routed top `journal` of release 1.1 (run R18), drawn by `scripts/layout_picture.tcl` (`make
+pictures`): the four bank copies in the quadrants, the column and arms of the top's own logic, the
+header SRAM and the commit log in the column, the top's 29 spare-cell groups in yellow, and clock
+routing. Signal routing and supplies are hidden. The routed bank with its 16 spare groups is in
+`doc/figures/journal_bank.png` (run R18).*
 
-**Status: release 1.0 is signed off at both levels; release 1.1 is in progress.** Release 1.0 is
-the release run R13, which ran `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit 4be6376 and passed sign-off's release bars at both levels (record
-`runs/r13_release.rst`). That commit still builds release 1.0, and the table below gives its
-figures.
+**Status: release 1.1 has SIGNOFF PASS at both levels, and one of its own hand-off checks
+fails.** Release 1.1 is the release run R18, which ran `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit 24e2481 in 59 minutes and passed sign-off's release bars at both
+levels (record `runs/r18_release_1_1.rst`). The table below gives its figures. Its base layers are
+ready for metal-only ECOs. Both levels hold spare-cell groups, the revision byte of `ID` comes
+from tie cells, and each level has a scripted metal-only ECO stage, which starts only from a base
+equal to the released digests in `runs/base_layout.sha256`. The clean build gave exactly those
+digests.
 
-The main branch now holds the base of release 1.1, which is ready for metal-only ECOs: spare-cell
-groups at both levels, the revision byte of `ID` from tie cells, and a scripted metal-only ECO
-stage of each level with two rehearsals (`make rehearsal-revision`, `make rehearsal-bank`). In the
-working build (R15) both levels have SIGNOFF PASS: the bank at setup +108.7 ps and hold +10.1 ps,
-the top at setup +11.9 ps and hold +9.3 ps. Release 1.1 has had no clean release run yet,
-and its rehearsals are not yet signed off, so its figures are not in the table. One target of the
-project's own is open: global routing of the top leaves 1 gcell edge one track over before
-detailed routing, against zero (detailed routing ends with no marker). It stands in
-`signoff/pending`.
+Two ECO rehearsals ran on that base. The revision rehearsal (R16) and the bank rehearsal (R17)
+have SIGNOFF PASS. The bank rehearsal's top configuration has SIGNOFF OPEN, because sign-off's
+`frozen` check stops on a level whose layout the ECO leaves unchanged. That item stands in
+`signoff/pending` as a fault of the sign-off command, and the ECO stage's base check stands in
+for it.
+
+Open items, all in `signoff/pending`:
+
+- The hand-off's Liberty model at SS gives `rq_lba[3]` 5.15 ps more setup slack than the routed
+  design, against a tolerance of 5 ps (TT and FF pass). The release run reported the hand-off
+  step as passing, because the target hid a failing corner behind a later passing one. The
+  target is fixed, and the check now fails.
+- Global routing of the top leaves 1 gcell edge one track over before detailed routing, against
+  zero. Detailed routing ends with no marker.
+
+Release 1.0 (run R13, commit 4be6376) still builds from its commit.
 
 `INDEX_ENTRIES` is 20. The RTL is frozen at commit 06cb7ae, the last change of `rtl/`, which
 followed the timing of the top at 20 entries (R08, R09) and the arming of the RTL assertions in
@@ -40,41 +51,44 @@ change it. Later RTL changes need a reason from a report, a review finding or a 
 ## Targets and results
 
 Figures are measured, at SS with 5% derates and uncertainty, unless marked. Figures that rest on
-the typical-only SRAM views are estimates. All come from run R13 on commit 4be6376, except
-where another run is named.
+the typical-only SRAM views are estimates. All come from the release run R18 on commit 24e2481.
 
 | Target | Limit | journal_bank | journal |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +106.1 ps | +38.2 ps |
-| Hold at FF | slack >= 0 | +9.9 ps | +6.1 ps |
-| Scan shift, setup at SS | 10 ns | +3.19 ns | +0.88 ns |
+| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +108.7 ps | +11.9 ps |
+| Hold at FF | slack >= 0 | +10.1 ps | +9.3 ps |
+| Scan shift, setup at SS | 10 ns | +3.20 ns | +0.89 ns |
 | Register port on `clk_reg` | 4 ns in and out | n/a | met (slack check) |
 | Port budgets (530, 590, 470, 590 ps) | as locked | met (sdc check) | met (sdc check) |
-| Clock insertion, flat from `clk` | at most 600 ps | 220.9 ps mean in the bank | 508.5 ps at SS (own check) |
-| Flat timing across the hierarchy | slack >= 0 | n/a | setup +41.3 ps, hold +4.3 ps (own check) |
-| SLVT share | at most 32% | 0.1% | 2.7% |
+| Clock insertion, flat from `clk` | at most 600 ps | 241.5 ps mean in the bank | 519.6 ps at SS (own check) |
+| Flat timing across the hierarchy | slack >= 0 | n/a | setup +12.2 ps, hold +9.2 ps (own check) |
+| SLVT share | at most 32% | 0.1% | 2.3% |
 | Partition utilization at start | 54% | 54.0% (58.6% final) | n/a |
 | Plain channels | at most 12 um | n/a | 0.16 um |
 | Clock trunks below their layers | 0 | 0 | 0 |
 | Flops and 5-pin cells without padding | 0 | 0 | 0 |
 | Wires on reserved M6/M7 tracks | 0 | 0 | 0 |
-| Static drop per rail, fed at the bumps | bank 0.5%, top 2.0% | 0.159% | 1.74% VDD, 1.76% VSS |
+| Spare groups, cells and area | every kind within 30 um | 16, 128, 17.5 um2 (18.3 um) | 29, 232, 31.7 um2 (24.1 um) |
+| Flops on scan chains, spares included | every flop | 1,855 of 1,855 | 10,646 of 10,646 |
+| Static drop per rail, fed at the bumps | bank 0.5%, top 2.0% | 0.160% | 1.74% VDD, 1.76% VSS |
 | DRC beyond a stock block's rules, LVS | none, clean | none, clean | none, clean |
-| Global-route overflow before detailed routing | 0 | 0 | 2 edges (open) |
+| Global-route overflow before detailed routing | 0 | 0 | 1 edge (open) |
+| Hand-off Liberty model against routed timing | within 5 ps | n/a | SS 5.15 ps (open), TT 2.98 ps, FF 2.24 ps |
 | Ingress and drain rate (workload) | at least 99.5% | 100.00% | 100.00% |
 | Read stall rate (workload) | none | 10.95% | 10.95% |
 | Answer latency of a query | within 5 cycles | n/a | exactly 5 (bench) |
-| Cells at synthesis | ceiling 48,000 and 34,000, bar 1.5 times | 7,068 | 37,053 |
+| Cells at synthesis | ceiling 48,000 and 34,000, bar 1.5 times | 7,068 | 37,341 |
 | Die area (goal) | 12,411 and 74,650 um2 | 12,410 um2 | 74,650 um2 |
 | Coverage, lines and branches | at least 90% | 98.2%, 98.6% | 99.4%, 99.0% |
 | Mutants caught, all and control | 85% and 70% | 86.7%, 100% | 93.3%, 90.0% |
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
-Power is 29.9 mW a bank and 149.6 mW for the whole block, an estimate on the SRAMs' typical-only
+Power is 30.0 mW a bank and 149.7 mW for the whole block, an estimate on the SRAMs' typical-only
 views. The die is 345.6 x 216 um and a bank 124.902 x 99.36 um. The sizes and the outline are
-derived in the specification (`doc/plan.rst`). All levels hold 65,256 cells after placement and
+derived in the specification (`doc/plan.rst`). All levels hold 65,528 cells after placement and
 routing, against about 113,000 in the customer's estimate. The scan shift simulation passes all
-64 chains of the top, the bank chains included, and the four-state reset check passes.
+64 chains of the top, the bank chains included, and the four-state reset check passes. The five
+worst setup and hold paths of each level at sign-off are listed in the release record.
 
 ## Building
 
@@ -98,8 +112,9 @@ The landing checks run the sign-off command on the sources of both levels (lock,
 coverage and mutants), the bank to its routed views and the top through placement, equivalence of
 the placed bank and top netlists with the RTL (the top's with the banks and SRAMs as boxes), the
 floorplan and scan check with its bad case, the early constraint checks of both levels, the
-four-state reset check, the product-rule and SLVT checks and a scan shift simulation of the
-placed bank. Build products go to `build/`.
+four-state reset check, the product-rule, SLVT, spare-spread and scan-chain checks, a scan shift
+simulation of the placed bank, the feed points of the top's sign-off configuration against the
+bump array, and the bank rehearsal's own bench on the patched and on the base RTL. Build products go to `build/`.
 
 ## Tools
 
