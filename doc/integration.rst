@@ -315,9 +315,11 @@ counted from the clock edge at the port, and compares the slacks with a
 tolerance of 5 ps. The reset pins are not judged, for the reason given in
 section Resets (the model gives them +369.4 ps and +61.2 ps of setup slack
 at SS). The SS model is optimistic by 5.15 ps on ``rq_lba[3]``, the input
-that also limits the block's setup at sign-off (+11.9 ps). The chip team
-should allow that much on paths into ``rq_lba`` when it times the block
-with the SS model. The release run reported this check as passing, because
+that also limits the block's setup at sign-off (+11.9 ps). The model writer
+leaves out an internal arc of the full adder on that path (``CON`` to
+``SN`` of ``FAx1``), as ``tools/README.rst`` describes. The chip team
+should allow that much on paths into ``rq_lba`` and ``rq_count`` when it
+times the block with the SS model. The release run reported this check as passing, because
 the hand-off target let a later passing corner hide an earlier failing
 one. The target is fixed, and the item stays open.
 
