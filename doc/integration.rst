@@ -414,7 +414,8 @@ blocks hold an overflow count answers stall. More entries keep more open
 commands in the index, so fewer queries stall on the filter.
 
 Each entry costs about 500 cells in the query unit. The top's own logic
-synthesizes at 37,053 cells at 20 entries against 31,311 at 12. About
+synthesizes at 37,053 cells at 20 entries against 31,311 at 12 (37,341
+in release 1.1, with the revision ties). About
 3,900 of the difference are the eight entries and the rest the timing
 changes of the query unit. All levels hold 65,528 cells after routing (R18). The setting brings
 the block nearer its planned size and lowers the stall rate, and it leaves
