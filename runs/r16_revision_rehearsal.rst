@@ -47,3 +47,9 @@ Synthesis of the patched copy gives 478 fewer cells than the base's synthesis. T
 the base's cells and changes only connections, and ``equiv`` and ``rtl`` pass against the new
 netlist and RTL. The record check had no figures for a rehearsal before this run, which wrote
 them to ``runs/signoff.csv``.
+
+The rehearsal was run again with ``make rehearsal-revision`` in the clean build of the release
+run R18, checked out at commit 4783aaf. The base check passed, the ECO changed the same 4 nets,
+and sign-off compared the recorded figures::
+
+    SIGNOFF PASS rehearsal_revision: 31 passed; not applicable: antenna, rebuilt, faults

@@ -74,3 +74,10 @@ ended::
 
 Its setup (+11.9 ps at SS) and hold (+9.3 ps at FF) equal the base's. The top's ``levels`` check
 passes on the changed bank's report and views.
+
+The rehearsal was run again with ``make rehearsal-bank`` in the clean build of the release run
+R18, checked out at commit 4783aaf. The base check passed, the ECO changed the same 8 nets, and
+both configurations compared their recorded figures::
+
+    SIGNOFF PASS rehearsal_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rehearsal_bank_top (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults

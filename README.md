@@ -25,8 +25,9 @@ from tie cells, and each level has a scripted metal-only ECO stage, which starts
 equal to the released digests in `runs/base_layout.sha256`. The clean build gave exactly those
 digests.
 
-Two ECO rehearsals ran on that base. The revision rehearsal (R16) and the bank rehearsal (R17)
-have SIGNOFF PASS. The bank rehearsal's top configuration has SIGNOFF OPEN, because sign-off's
+Two ECO rehearsals ran on that base, in the working build and again in the release run's clean
+build at commit 4783aaf. The revision rehearsal (R16) and the bank rehearsal (R17) have SIGNOFF
+PASS. The bank rehearsal's top configuration has SIGNOFF OPEN, because sign-off's
 `frozen` check stops on a level whose layout the ECO leaves unchanged. That item stands in
 `signoff/pending` as a fault of the sign-off command, and the ECO stage's base check stands in
 for it.
