@@ -226,6 +226,7 @@ doc/figures/journal.png: build/journal/6_final.def build/journal_bank/views/jour
 pictures: doc/figures/journal_bank.png doc/figures/journal.png
 
 include handoff.mk
+include tools/model_writer.mk
 
 # SIGN-OFF OF BOTH LEVELS
 # Each level is rebuilt to GDS first; the bank is signed off before the top, which reads its run.

@@ -1,0 +1,5 @@
+create_clock -name clk -period 1176 [get_ports clk]
+set_input_delay 100 -clock clk [get_ports {in1 in3 in4 in5}]
+set_output_delay 100 -clock clk [get_ports {out1 out2 out3}]
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
