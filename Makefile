@@ -199,9 +199,32 @@ checks-bad:
 	grep -E "^FAIL flop spare_[0-9]+_flop is on no chain$$" build/checks/chains_bad.rpt
 	grep -x FAIL build/checks/chains_bad.rpt
 
+# Each stop condition of the spare-cell and revision hooks must stop its hook on a broken copy of
+# the stage database that the hook runs on; tests/cases/hook_bad.tcl passes only when it does.
+# The bank's case runs in the landing checks, the top's on a built top floorplan.
+HOOK_SPARE_PITCH = $(shell sed -n "s/^export SPARE_PITCH = //p" flow/floorplan.mk)
+HOOK_ENV = PROJECT_DIR=$(CURDIR) PRODUCT_RULES_TCL=$(PRODUCT_PLATFORM)/product/rules.tcl SPARE_PITCH=$(HOOK_SPARE_PITCH) \
+	REVISION_TIES='u_registers.u_revision.*'
+# $(call hook_bad,DATABASE,HOOK,CASE,EXPECTED,LOG)
+hook_bad = STAGE_DB=$(1) HOOK=$(2) HOOK_BREAK=$(3) HOOK_EXPECT="$(4)" $(HOOK_ENV) $(PNR_BATCH) tests/cases/hook_bad.tcl \
+	> $(5) 2>&1; status=$$?; tail -2 $(5); [ $$status -eq 0 ] && tail -1 $(5) | grep -qx PASS
+.PHONY: hooks-bad-bank hooks-bad-top
+HOOK_CASES = build/checks/hooks
+
+hooks-bad-bank: build/journal_bank/3_place.odb
+	mkdir -p $(HOOK_CASES)
+	$(call hook_bad,build/journal_bank/2_floorplan.odb,flow/spare_cells.tcl,tests/cases/spare_scan_en_open.tcl,port scan_en missing or unconnected,$(HOOK_CASES)/bank_spare_scan_en.log)
+
+hooks-bad-top: build/journal/2_floorplan.odb
+	mkdir -p $(HOOK_CASES)
+	$(call hook_bad,build/journal/2_floorplan.odb,flow/spare_cells.tcl,tests/cases/spare_scan_en_open.tcl,port scan_en missing or unconnected,$(HOOK_CASES)/top_spare_scan_en.log)
+	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_keep.tcl,tests/cases/revision_tie_removed.tcl,14 cells match,$(HOOK_CASES)/keep_tie_removed.log)
+	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_keep.tcl,tests/cases/revision_tie_unused.tcl,7 ties drive logic,$(HOOK_CASES)/keep_tie_unused.log)
+	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_place.tcl,tests/cases/revision_tie_removed.tcl,7 bits found,$(HOOK_CASES)/place_tie_removed.log)
+
 # The landing check runs the own checks on the placed bank.
 ci-checks: build/journal_bank/3_place.odb
-	$(MAKE) --no-print-directory check-rules-bank check-spares-bank check-chains-bank checks-bad \
+	$(MAKE) --no-print-directory check-rules-bank check-spares-bank check-chains-bank checks-bad hooks-bad-bank \
 		BANK_DB=build/journal_bank/3_place.odb RULES_PLACED=1
 	tclsh scripts/check_slvt.tcl build/journal_bank/3_place.def
 
