@@ -10,6 +10,8 @@ The core clock ``clk`` runs at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 The figures below come from run R18, the release run of release 1.1 from
 a clean checkout, with its sign-off runs of both levels and the hand-off
 views written from its databases. Both levels have SIGNOFF PASS there.
+Run R19 repeated it on a new machine with sign-off 1.6d and gave the same
+figures and the same released digests.
 Figures that rest on the SRAMs' typical-only views are marked as
 estimates.
 
@@ -317,7 +319,10 @@ section Resets (the model gives them +369.4 ps and +61.2 ps of setup slack
 at SS). The SS model is optimistic by 5.15 ps on ``rq_lba[3]``, the input
 that also limits the block's setup at sign-off (+11.9 ps). The model writer
 leaves out an internal arc of the full adder on that path (``CON`` to
-``SN`` of ``FAx1``), as ``tools/README.rst`` describes. The chip team
+``SN`` of ``FAx1``), as ``tools/README.rst`` describes. OpenSTA's writer
+keeps that arc but leaves the banks' own clock trees out of the models'
+clock insertion and has no clock-slew axis in its checks, so it does not
+give a better model (``make model-writer-case``, R19). The chip team
 should allow that much on paths into ``rq_lba`` and ``rq_count`` when it
 times the block with the SS model. The release run reported this check as passing, because
 the hand-off target let a later passing corner hide an earlier failing
@@ -396,7 +401,7 @@ and they stand in ``signoff/pending``.
 Item                           Figure
 =============================  =======================================================================
 Liberty model at SS            5.15 ps more setup slack on ``rq_lba[3]`` than the routed design,
-                               against a tolerance of 5 ps (R18)
+                               against a tolerance of 5 ps (R18, and again in R19)
 global-route overflow, top     1 gcell edge one track over before detailed routing, at
                                (220.6, 115.7) um where the column meets the corners of banks 1 and
                                3, where zero is the target; detailed routing ends with no marker

@@ -30,6 +30,8 @@ R16  journal       ECO sign-off      0 (+11.9)   0         9.3        n/a       
 R17  journal_bank  ECO sign-off      0 (+108.4)  0         10.1       n/a       0      1,593       r17_bank_rehearsal.rst
 R18  journal_bank  release           0 (+108.7)  0         10.1       n/a       0      1,593       r18_release_1_1.rst
 R18  journal       release           0 (+11.9)   0         9.3        1         0      7,857       r18_release_1_1.rst
+R19  journal_bank  release           0 (+108.7)  0         10.1       n/a       0      1,593       r19_release_repeat.rst
+R19  journal       release           0 (+11.9)   0         9.3        1         0      7,857       r19_release_repeat.rst
 ===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 
 The DRC count of a sign-off row is the sign-off deck's markers in rules that stock blocks do

@@ -23,21 +23,25 @@ levels (record `runs/r18_release_1_1.rst`). The table below gives its figures. I
 ready for metal-only ECOs. Both levels hold spare-cell groups, the revision byte of `ID` comes
 from tie cells, and each level has a scripted metal-only ECO stage, which starts only from a base
 equal to the released digests in `runs/base_layout.sha256`. The clean build gave exactly those
-digests.
+digests. Run R19 repeated the release run on a new machine with sign-off 1.6d, from a clean clone
+of commit e651462 (same RTL, constraints and flow): SIGNOFF PASS at both levels with the same
+figures and digests, and the same single failing hand-off check (record `runs/r19_release_repeat.rst`).
 
 Two ECO rehearsals ran on that base, in the working build and again in the release run's clean
 build at commit 4783aaf. The revision rehearsal (R16) and the bank rehearsal (R17) have SIGNOFF
 PASS. The bank rehearsal's top configuration has SIGNOFF OPEN, because sign-off's
 `frozen` check stops on a level whose layout the ECO leaves unchanged. That item stands in
 `signoff/pending` as a fault of the sign-off command, and the ECO stage's base check stands in
-for it.
+for it. All three configurations ran again in R19 with sign-off 1.6d, with the same verdicts.
 
 Open items, all in `signoff/pending`:
 
 - The hand-off's Liberty model at SS gives `rq_lba[3]` 5.15 ps more setup slack than the routed
   design, against a tolerance of 5 ps (TT and FF pass). The release run reported the hand-off
   step as passing, because the target hid a failing corner behind a later passing one. The
-  target is fixed, and the check now fails.
+  target is fixed, and the check now fails. The router's model writer leaves out an internal
+  arc of the full adder; OpenSTA's writer keeps it but leaves the banks' own clock trees out of
+  the insertion, so neither gives a correct model (`tools/README.rst`, `make model-writer-case`).
 - Global routing of the top leaves 1 gcell edge one track over before detailed routing, against
   zero. Detailed routing ends with no marker.
 
@@ -91,6 +95,31 @@ routing, against about 113,000 in the customer's estimate. The scan shift simula
 64 chains of the top, the bank chains included, and the four-state reset check passes. The five
 worst setup and hold paths of each level at sign-off are listed in the release record.
 
+## Known weaknesses
+
+What is met but with little room, and what the checks leave unseen. Records are in `runs/`.
+
+- Top setup +11.9 ps at SS, limited by `rq_lba[3]` into the query's end-of-range adders
+  (`query_end_low`); top hold +9.3 ps at FF; bank hold +10.1 ps at FF, on scan paths (R18, R19).
+- The SS Liberty model is 5.15 ps optimistic on `rq_lba[3]` (open item `handoff-liberty-ss`).
+  The TT and FF models are checked against one extraction, since the kit has one set of
+  extraction rules: they test the libraries, not a corner's wires.
+- The top's routed repair times the router's own extraction, which reads about 7% more
+  capacitance than sign-off's. The bank's routed ECO does one repair round and does not check
+  its result against the hold margin; the stage reports after it do.
+- Six of the ten stop conditions of the spare-cell and revision hooks have no bad input
+  (`make hooks-bad-bank hooks-bad-top` covers a missing `scan_en` net, a missing tie pair and a
+  tie that drives nothing).
+- The bank rehearsal's change is seen only by a bank-level bench; the top's bench alone kills
+  83.3% of its mutants. Top mutant S-7 (an access held through a core reset, performed one cycle
+  early) is seen by no port or register (the review table).
+- The hold select and the compare rest on derived bounds (live slots within 128, an entry
+  within 190 sectors) that are not proved. Sign-off's `rtl` check at the top rests on random runs
+  for 3 of its compare points. The index model runs at 235 s of its 5-minute budget.
+- Departures written in the specification: `in_tready` can drop for a few cycles under bursts of
+  short framing-error commands, and the drain FIFO sits in the column.
+- Global routing of the top leaves 1 gcell edge one track over (open item `grt-overflow-top`).
+
 ## Building
 
 | Command | Does |
@@ -122,7 +151,8 @@ bump array, and the bank rehearsal's own bench on the patched and on the base RT
 The project needs the machine's sign-off command `signoff`, which is the project's sign-off,
 and the team's synthesis, place-and-route, simulation and equivalence tools, whose versions and
 commands stand in [tools/README.rst](tools/README.rst). Around them it uses
-OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD for pictures, Verilator,
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD for pictures, OpenSTA (`sta`) for the
+model-writer case, Verilator,
 KLayout for the GDS merge, and rumur (Debian package `rumur`) for the protocol models.
 
 ## Contents
