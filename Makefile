@@ -201,7 +201,9 @@ checks-bad:
 
 # Each stop condition of the spare-cell and revision hooks must stop its hook on a broken copy of
 # the stage database that the hook runs on; tests/cases/hook_bad.tcl passes only when it does.
-# The bank's case runs in the landing checks, the top's on a built top floorplan.
+# The bank's case runs in the landing checks, the top's on a built top floorplan. The placement
+# hook of the revision ties is run on the floorplan too, since on the placed database its ties
+# are already fixed; every case breaks bit 0 or the count, which the hook checks before it places.
 HOOK_SPARE_PITCH = $(shell sed -n "s/^export SPARE_PITCH = //p" flow/floorplan.mk)
 HOOK_ENV = PROJECT_DIR=$(CURDIR) PRODUCT_RULES_TCL=$(PRODUCT_PLATFORM)/product/rules.tcl SPARE_PITCH=$(HOOK_SPARE_PITCH) \
 	REVISION_TIES='u_registers.u_revision.*'
@@ -221,6 +223,9 @@ hooks-bad-top: build/journal/2_floorplan.odb
 	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_keep.tcl,tests/cases/revision_tie_removed.tcl,14 cells match,$(HOOK_CASES)/keep_tie_removed.log)
 	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_keep.tcl,tests/cases/revision_tie_unused.tcl,7 ties drive logic,$(HOOK_CASES)/keep_tie_unused.log)
 	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_place.tcl,tests/cases/revision_tie_removed.tcl,7 bits found,$(HOOK_CASES)/place_tie_removed.log)
+	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_place.tcl,tests/cases/revision_tie_misnamed.tcl,extra_tie is no tie of a bit,$(HOOK_CASES)/place_tie_misnamed.log)
+	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_place.tcl,tests/cases/revision_tie_both_used.tcl,bit 0 has 2 ties in use,$(HOOK_CASES)/place_tie_both_used.log)
+	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_place.tcl,tests/cases/revision_tie_extra_reader.tcl,bit 0 drives 2 cells,$(HOOK_CASES)/place_tie_extra_reader.log)
 
 # The landing check runs the own checks on the placed bank.
 ci-checks: build/journal_bank/3_place.odb

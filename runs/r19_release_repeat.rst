@@ -110,8 +110,13 @@ with its own error on its broken copy::
     hook stopped: revision ties: 14 cells match u_registers.u_revision.*, not 16
     hook stopped: revision ties: 7 ties drive logic, not 8
     hook stopped: revision ties: 7 bits found, not 8
+    hook stopped: revision ties: u_registers.u_revision.extra_tie is no tie of a bit
+    hook stopped: revision ties: bit 0 has 2 ties in use, not 1
+    hook stopped: revision ties: bit 0 drives 2 cells, not the read multiplexer alone
 
 The driver fails when a hook runs to its end, as the spare-cell hook does on the unbroken bank
-floorplan (16 groups of 8 cells). The other six stop conditions of these hooks (a missing master,
-no free place for a group, a tie cell named outside its bit, a bit with two used ties or with
-readers beside the read multiplexer, no free row beside it) have no bad input yet.
+floorplan (16 groups of 8 cells), and when it stops for another reason, as a first case with
+the extra reader on bit 1 did: on the floorplan database bit 0 found no free row first, since
+nothing is placed yet, so every case now breaks bit 0 or the count. Three stop conditions have
+no bad input yet: a missing master, no free place for a spare group, and no free row beside the
+read multiplexer.

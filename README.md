@@ -107,9 +107,9 @@ What is met but with little room, and what the checks leave unseen. Records are 
 - The top's routed repair times the router's own extraction, which reads about 7% more
   capacitance than sign-off's. The bank's routed ECO does one repair round and does not check
   its result against the hold margin; the stage reports after it do.
-- Six of the ten stop conditions of the spare-cell and revision hooks have no bad input
-  (`make hooks-bad-bank hooks-bad-top` covers a missing `scan_en` net, a missing tie pair and a
-  tie that drives nothing).
+- Three of the ten stop conditions of the spare-cell and revision hooks have no bad input: a
+  missing master, no free place for a spare group, and no free row beside the read multiplexer
+  (`make hooks-bad-bank hooks-bad-top` covers the other seven).
 - The bank rehearsal's change is seen only by a bank-level bench; the top's bench alone kills
   83.3% of its mutants. Top mutant S-7 (an access held through a core reset, performed one cycle
   early) is seen by no port or register (the review table).
