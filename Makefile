@@ -204,6 +204,9 @@ checks-bad:
 # The bank's case runs in the landing checks, the top's on a built top floorplan. The placement
 # hook of the revision ties is run on the floorplan too, since on the placed database its ties
 # are already fixed; every case breaks bit 0 or the count, which the hook checks before it places.
+# The case of no free row runs on the globally placed database, with the ties set free again, since
+# on the floorplan every cell stands at the origin. The missing master has no case: a database's
+# masters can be neither removed nor renamed.
 HOOK_SPARE_PITCH = $(shell sed -n "s/^export SPARE_PITCH = //p" flow/floorplan.mk)
 HOOK_ENV = PROJECT_DIR=$(CURDIR) PRODUCT_RULES_TCL=$(PRODUCT_PLATFORM)/product/rules.tcl SPARE_PITCH=$(HOOK_SPARE_PITCH) \
 	REVISION_TIES='u_registers.u_revision.*'
@@ -216,8 +219,9 @@ HOOK_CASES = build/checks/hooks
 hooks-bad-bank: build/journal_bank/3_place.odb
 	mkdir -p $(HOOK_CASES)
 	$(call hook_bad,build/journal_bank/2_floorplan.odb,flow/spare_cells.tcl,tests/cases/spare_scan_en_open.tcl,port scan_en missing or unconnected,$(HOOK_CASES)/bank_spare_scan_en.log)
+	$(call hook_bad,build/journal_bank/2_floorplan.odb,flow/spare_cells.tcl,tests/cases/spare_no_free_place.tcl,no free place for a group,$(HOOK_CASES)/bank_spare_no_place.log)
 
-hooks-bad-top: build/journal/2_floorplan.odb
+hooks-bad-top: build/journal/2_floorplan.odb build/journal/3_place.odb
 	mkdir -p $(HOOK_CASES)
 	$(call hook_bad,build/journal/2_floorplan.odb,flow/spare_cells.tcl,tests/cases/spare_scan_en_open.tcl,port scan_en missing or unconnected,$(HOOK_CASES)/top_spare_scan_en.log)
 	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_keep.tcl,tests/cases/revision_tie_removed.tcl,14 cells match,$(HOOK_CASES)/keep_tie_removed.log)
@@ -226,6 +230,7 @@ hooks-bad-top: build/journal/2_floorplan.odb
 	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_place.tcl,tests/cases/revision_tie_misnamed.tcl,extra_tie is no tie of a bit,$(HOOK_CASES)/place_tie_misnamed.log)
 	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_place.tcl,tests/cases/revision_tie_both_used.tcl,bit 0 has 2 ties in use,$(HOOK_CASES)/place_tie_both_used.log)
 	$(call hook_bad,build/journal/2_floorplan.odb,flow/journal/revision_place.tcl,tests/cases/revision_tie_extra_reader.tcl,bit 0 drives 2 cells,$(HOOK_CASES)/place_tie_extra_reader.log)
+	$(call hook_bad,build/journal/3_3_place_gp.odb,flow/journal/revision_place.tcl,tests/cases/revision_no_free_row.tcl,no free row beside,$(HOOK_CASES)/place_no_free_row.log)
 
 # The landing check runs the own checks on the placed bank.
 ci-checks: build/journal_bank/3_place.odb
