@@ -33,6 +33,11 @@ set_dont_use {
     SDF*
     DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 }
+# Cells kept out of one level only (SYNTH_DONT_USE, set per level by the flow).
+if {[info exists ::env(SYNTH_DONT_USE)] && [string trim $::env(SYNTH_DONT_USE)] ne ""} {
+    set_dont_use [split [string trim $::env(SYNTH_DONT_USE)]]
+    puts "kept out of this level: $::env(SYNTH_DONT_USE)"
+}
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
 # DESIGN

@@ -5,9 +5,9 @@ EQCHECK ?= eqcheck
 override TOOL_THREADS := 4
 
 # SYNTHESIS
-# $(call synthesize,TOP,OUTPUT_DIR,SDC,BLACKBOXES,SOURCES,RESETS)
+# $(call synthesize,TOP,OUTPUT_DIR,SDC,BLACKBOXES,SOURCES,RESETS[,DONT_USE])
 SYNTH_AIM ?= 0.85
-synthesize = PLATFORM_DIR=$(abspath $(PRODUCT_PLATFORM)) SYNTH_AIM=$(SYNTH_AIM) SYNTH_RESETS="$(6)" \
+synthesize = PLATFORM_DIR=$(abspath $(PRODUCT_PLATFORM)) SYNTH_AIM=$(SYNTH_AIM) SYNTH_RESETS="$(6)" SYNTH_DONT_USE="$(7)" \
 	SIGNOFF_MODE=func $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(TOOL_THREADS) $(4) -- $(5) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
