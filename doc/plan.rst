@@ -914,6 +914,11 @@ report reads each routed database and must print three zeros: trunk wires
 below their layers, cells missing their padding, and wires of any net on
 reserved tracks. SLVT cells are at most 32% of the cells at each level.
 Synthesis maps to RVT and LVT, and repair may use SLVT within that share.
+The top's synthesis also keeps the full adder (``FAx1``) out. The router's
+timing-model writer leaves out the adder's internal ``CON`` to ``SN`` arc,
+so a port path through an adder comes out optimistic in the top's hand-off
+Liberty views (Hand-off views). The bank keeps the adder: none of its port
+paths runs through one.
 
 
 Verification

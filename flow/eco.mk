@@ -96,7 +96,7 @@ rehearsal_copy = rm -rf $(1)/rtl $(1)/tb $(1)/designs && \
 
 # $(call rehearsal_synth,DIR,LEVEL) synthesizes the copy as the level's own synthesis does.
 rehearsal_synth = rm -rf $(1)/synth_$(2) && mkdir -p $(1)/synth_$(2) && \
-	$(call synthesize,$(2),$(1)/synth_$(2),constraints/$(2).sdc,$(if $(filter journal,$(2)),journal_bank),$(addprefix $(1)/,$(if $(filter journal,$(2)),$(TOP_SOURCES),$(BANK_SOURCES))),$(if $(filter journal,$(2)),rst_n rst_reg_n,rst_n))
+	$(call synthesize,$(2),$(1)/synth_$(2),constraints/$(2).sdc,$(if $(filter journal,$(2)),journal_bank),$(addprefix $(1)/,$(if $(filter journal,$(2)),$(TOP_SOURCES),$(BANK_SOURCES))),$(if $(filter journal,$(2)),rst_n rst_reg_n,rst_n),$($(2)_SYNTH_DONT_USE))
 
 # BANK REHEARSAL
 # Each bank holds its read streams' ready low for one cycle more after its reset, which takes a

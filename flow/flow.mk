@@ -39,12 +39,12 @@ $(1)_NETLIST = build/$(1)/synth/$(1).v
 $(1)_STAGES = 2_floorplan 3_3_place_gp 3_place
 
 build/$(1)/synth.stamp: FORCE
-	@$$(STAMP) $$@ $(2) constraints/$(1).sdc tools/synth.tcl tools/tools.mk -- $(3) $(4) $$(SYNTH_AIM)
+	@$$(STAMP) $$@ $(2) constraints/$(1).sdc tools/synth.tcl tools/tools.mk -- $(3) $(4) $$(SYNTH_AIM) $$($(1)_SYNTH_DONT_USE)
 
 $$($(1)_NETLIST): build/$(1)/synth.stamp | $$(PRODUCT_PLATFORM)/config.mk
 	rm -rf build/$(1)/synth
 	mkdir -p build/$(1)/synth
-	$$(call synthesize,$(1),build/$(1)/synth,constraints/$(1).sdc,$(3),$(2),$(4))
+	$$(call synthesize,$(1),build/$(1)/synth,constraints/$(1).sdc,$(3),$(2),$(4),$$($(1)_SYNTH_DONT_USE))
 	cat build/$(1)/synth/flavours.rpt
 
 build/$(1)/place.stamp: $$($(1)_NETLIST) $(5) FORCE
@@ -252,6 +252,9 @@ bank-eco: $(BANK)/5_4_eco.odb
 bank-final: $(BANK)/6_final.def $(BANK)/6_final.gds $(addprefix $(BANK)/views/journal_bank,_slow.lib _typical.lib _fast.lib .lef)
 
 # TOP
+# The top keeps the full adder out: the router's model writer leaves out its internal CON to SN
+# arc, so a port path through one is modelled optimistic in the top's hand-off Liberty views.
+journal_SYNTH_DONT_USE = FAx1_ASAP7_75t_*
 BANK_VIEWS = build/journal_bank/views/journal_bank.lib build/journal_bank/views/journal_bank.lef
 EQ_CLOCKS_journal = clk clk_reg
 $(eval $(call level_flow,journal,$(TOP_SOURCES),journal_bank,rst_n rst_reg_n,$(SRAM_LIBS) $(BANK_VIEWS),scan_out))

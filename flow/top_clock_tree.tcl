@@ -64,6 +64,29 @@ foreach entry $::top_sram_clocks {
         [ord::dbu_to_microns $best_distance] [get_full_name $buffer]]
 }
 
+# CLOCK GATES BESIDE THEIR TREES
+# The tree builder may leave a gate far from the root cell of the tree behind it. Its x1 output
+# then drives the whole way, and every register behind it is clocked late: the 256 output
+# registers of dr_data came 74 ps after the mean of the port registers, against sign-off's limit
+# of 5% of the period. A gate more than 5 um from the one cell it drives is moved beside that
+# cell, which also brings it nearer its enable and its own leaf; legalization follows below.
+set gate_reach [ord::microns_to_dbu 5.0]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} continue
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [$root getLocation] root_x root_y
+    set distance [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]
+    if {$distance <= $gate_reach} continue
+    $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth]}] $root_y
+    puts [format "clock gate %s moved %.1f um, beside %s" [$inst getName] [ord::dbu_to_microns $distance] \
+        [$root getName]]
+}
+
 # PORT BUFFERS
 # A scan chain that ends on a flop with functional loads leaves its scan output on a shared
 # net. Such an output gets a buffer of its own next to its pin, as every switching port must.
@@ -103,9 +126,11 @@ estimate_parasitics -placement
 # SCAN ENABLE TREE
 # Case analysis holds scan_en in every mode, so the timer sees no slew on its tree, while
 # sign-off holds those pins to the slew limit. The spare flops and clock gates in the arms
-# stretched one of its nets over 110 um, so the tree is repaired with the case lifted.
+# stretched one of its nets over 110 um, so the tree is repaired with the case lifted. Routing
+# added 11% to the placement's estimate on one net of 95 scan enables (0.356 ns at sign-off
+# against 0.32), so a fifth of each slew limit is kept in hand.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 
 # SHIFT HOLD
 # The chains run from QN straight into the next SI, which only the shift mode times.
