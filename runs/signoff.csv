@@ -6,19 +6,19 @@ journal,bench_drain_rate_pct,100
 journal,bench_ingress_rate_pct,100
 journal,bench_serve_hold_max_cycles,762
 journal,bench_stall_rate_pct,10.95
-journal,cell_area_um2,7856.71
+journal,cell_area_um2,7990.74
 journal,core_area_um2,74276.4
 journal,die_area_um2,74649.6
 journal,excepted_endpoints,228
 journal,exceptions,7
-journal,hold_slack_ns,0.009289
+journal,hold_slack_ns,0.006134
 journal,max_delays_ns,1.176
 journal,period_ns,1.176
-journal,power_mw,149.661
-journal,setup_slack_ns,0.011923
-journal,synth_cells,37341
+journal,power_mw,149.811
+journal,setup_slack_ns,0.036552
+journal,synth_cells,37881
 journal,timed_endpoints,46670
-journal,wire_length_um,639432
+journal,wire_length_um,652632
 journal_bank,bench_commit_latency_max_cycles,6
 journal_bank,bench_drain_latency_max_cycles,19
 journal_bank,bench_drain_latency_mean_cycles,19
