@@ -308,15 +308,15 @@ serious.
      - Spares are made before the first global placement, spare flops are
        stitched, spare clock gates have ``SE`` on ``scan_en``, and an own
        check finds every flop on a chain.
-     - chain check and scan shift in R15 and R18
+     - chain check and scan shift in R15, R18 and R20
    * - E-4
      - A start database rebuilt in the same run proves a metal-only change
        against that build, not against the released masks.
      - serious
      - The release record gives digests of each level's DEF and GDS, and the
        ECO stage stops when the rebuilt start differs from them.
-     - ``make eco-digest-bad``, R16, R17, and R18, whose clean build
-       equals the digests
+     - ``make eco-digest-bad``, R16, R17, and R18 and R20, whose clean
+       builds equal the digests
    * - E-5
      - A bank ECO is invisible to the top's frozen check, since the bank
        macro stays in place, and the top's ``levels`` would judge the base

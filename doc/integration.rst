@@ -7,11 +7,13 @@ copies, the header SRAM and the commit log in its column, and the logic of
 the ingress, drain, index and register port around them, 18 SRAMs in all.
 The core clock ``clk`` runs at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
-The figures below come from run R18, the release run of release 1.1 from
+The figures below come from run R20, the release run of release 1.1 from
 a clean checkout, with its sign-off runs of both levels and the hand-off
-views written from its databases. Both levels have SIGNOFF PASS there.
-Run R19 repeated it on a new machine with sign-off 1.6d and gave the same
-figures and the same released digests.
+views written from its databases. Both levels have SIGNOFF PASS there, and
+every check of the views passes. Release 1.1 was first cut as run R18;
+R20 keeps the full adder out of the top's synthesis, so that the top's
+Liberty models hold every port arc (section Views), and its top layout
+and digests differ from R18's. The bank is the same, byte for byte.
 Figures that rest on the SRAMs' typical-only views are marked as
 estimates.
 
@@ -61,7 +63,7 @@ Pins
 
 The block has 1,261 signal pins and the two supply pins. Every signal pin
 lies on the outline with its own shape, one pin to a shape. The positions
-below are those of the R18 database. The pin order
+below are those of the R20 database, the same as in R18. The pin order
 file (``journal_pins.csv``) lists every pin with its side, its position
 along the side in um and its layer. Sides run clockwise from the west, and
 each side is listed from its low end (from the south on the west and east
@@ -130,11 +132,11 @@ share and is not part of this budget.
 ==========================  ====================  ======
 Figure                      Value                 Run
 ==========================  ====================  ======
-power of the block          149.7 mW (estimate)   R18
-SRAMs, banks included       131.2 mW (estimate)   R18
-static drop, ``VDD``        1.74% (12.2 mV)       R18
-static drop, ``VSS``        1.76% (12.3 mV)       R18
-static drop, a bank         0.160%                R18
+power of the block          149.8 mW (estimate)   R20
+SRAMs, banks included       131.2 mW (estimate)   R20
+static drop, ``VDD``        1.74% (12.2 mV)       R20
+static drop, ``VSS``        1.76% (12.3 mV)       R20
+static drop, a bank         0.160%                R20
 ==========================  ====================  ======
 
 
@@ -150,10 +152,10 @@ the east edge) should balance their flops against that arrival.
 =================================================  ==========  ==========  ==========  ======
 Insertion from the ``clk`` pin                     SS          TT          FF          Run
 =================================================  ==========  ==========  ==========  ======
-mean arrival at the top's registers                421.8 ps    300.0 ps    230.3 ps    R18
-model, earliest sink (a bank's flops)              379.7 ps                            R18
-model, latest sink (an SRAM, estimate)             499.1 ps                            R18
-flat, latest sink in the banks and the top         519.6 ps                280.6 ps    R18
+mean arrival at the top's registers                436.3 ps    306.9 ps    234.3 ps    R20
+model, earliest sink (a bank's flops)              369.0 ps                            R20
+model, latest sink (an SRAM, estimate)             490.1 ps                            R20
+flat, latest sink in the banks and the top         539.7 ps                282.3 ps    R20
 =================================================  ==========  ==========  ==========  ======
 
 The model figures are the clock tree paths of the Liberty views at a port
@@ -163,8 +165,8 @@ on the flat insertion is 600 ps.
 
 ``clk_reg`` is the 10 ns register port clock and is asynchronous to
 ``clk``. Its tree reaches only the register front end, with an insertion
-of 64.2 to 78.5 ps at SS (R18 model) and a mean arrival of 95.5 ps at SS
-and 48.3 ps at FF (R18). No path between the two clocks needs balancing
+of 65.1 to 79.7 ps at SS (R20 model, rise and fall) and a mean arrival of
+95.5 ps at SS and 49.4 ps at FF (R20). No path between the two clocks needs balancing
 at the chip, because every crossing passes a synchronizer and is bounded
 inside the block.
 
@@ -199,8 +201,8 @@ stage is bounded to 1,176 ps instead (section Resets). The scan budgets
 are 40% of the period of the chain's clock.
 
 In mode ``func`` the constraints hold ``scan_en`` at 0, and in ``shift`` at
-1. The worst setup slack of the routed top is +11.9 ps in ``func`` and
-+0.89 ns in ``shift`` at SS, and the worst hold slack +9.3 ps at FF (R18).
+1. The worst setup slack of the routed top is +36.6 ps in ``func`` and
++0.89 ns in ``shift`` at SS, and the worst hold slack +6.1 ps at FF (R20).
 
 
 Resets
@@ -231,7 +233,7 @@ Scan
 ----
 
 Scan is full scan with one clock domain to a chain. The chain lengths
-below are those stitched in R18. The shift clock is
+below are those stitched in R20. The shift clock is
 ``clk`` at 10 ns for the 63 chains on ``clk`` and ``clk_reg`` at 10 ns for
 chain 63. Shift runs with ``scan_en`` held at 1 by the tester.
 
@@ -247,7 +249,7 @@ Bits       Clock     Chains                               Count   Flops a chain
 =========  ========  ===================================  ======  ==============
 
 The scan shift simulation passes all 64 chains through the routed netlists
-of the top and the bank copies (R18).
+of the top and the bank copies (R20).
 
 
 Views
@@ -296,16 +298,16 @@ Each view is checked once on the final databases, and each check fails on
 its bad input (``make handoff-checks-bad``).
 
 =================================  ============================================================  =======
-Check                              Result on R18                                                 Verdict
+Check                              Result on R20                                                 Verdict
 =================================  ============================================================  =======
 GDS cells                          4 bank copies with layout, 17 + 1 SRAM cells placed (empty)   PASS
 LEF read back against the DEF      1,263 pins and 1,513 shapes equal, 844 and 1,350 reserved     PASS
                                    tracks open, every M8 and M9 supply wire obstructed
 pin order against the DEF          1,261 rows in order, side, position and layer                 PASS
-Liberty at SS against the routed   worst difference 5.15 ps in setup (``rq_lba[3]``, model       FAIL
-design, func and shift             458.3 ps, routed 453.2 ps), 1.16 ps in hold
-Liberty at TT, func and shift      worst difference 2.98 ps in setup, 0.58 ps in hold            PASS
-Liberty at FF, func and shift      worst difference 2.24 ps in setup, 0.46 ps in hold            PASS
+Liberty at SS, func and shift      worst difference 1.01 ps in setup (``rs_data[5]``), 0.91 ps   PASS
+                                   in hold
+Liberty at TT, func and shift      worst difference 0.59 ps in setup, 0.51 ps in hold            PASS
+Liberty at FF, func and shift      worst difference 0.63 ps in setup, 0.41 ps in hold            PASS
 clock insertion of the models      within 0.01 ps at every corner                                PASS
 rules report, top                  0 trunk pieces, 0 unpadded cells, 0 wires on reserved tracks  PASS
 rules report, bank                 0 trunk pieces, 0 unpadded cells, 0 wires on reserved tracks  PASS
@@ -315,18 +317,15 @@ The Liberty check times every data port of the model in a wrapper and of
 the routed design under the same constraints, with the port budgets
 counted from the clock edge at the port, and compares the slacks with a
 tolerance of 5 ps. The reset pins are not judged, for the reason given in
-section Resets (the model gives them +369.4 ps and +61.2 ps of setup slack
-at SS). The SS model is optimistic by 5.15 ps on ``rq_lba[3]``, the input
-that also limits the block's setup at sign-off (+11.9 ps). The model writer
-leaves out an internal arc of the full adder on that path (``CON`` to
-``SN`` of ``FAx1``), as ``tools/README.rst`` describes. OpenSTA's writer
-keeps that arc but leaves the banks' own clock trees out of the models'
-clock insertion and has no clock-slew axis in its checks, so it does not
-give a better model (``make model-writer-case``, R19). The chip team
-should allow that much on paths into ``rq_lba`` and ``rq_count`` when it
-times the block with the SS model. The release run reported this check as passing, because
-the hand-off target let a later passing corner hide an earlier failing
-one. The target is fixed, and the item stays open.
+section Resets (the model gives them +378.3 ps and +62.4 ps of setup slack
+at SS). The router's model writer leaves out an internal arc of the full
+adder (``CON`` to ``SN`` of ``FAx1``), as ``tools/README.rst`` describes,
+which made the SS model of R18 5.15 ps optimistic on ``rq_lba[3]``. The
+top's synthesis therefore keeps the full adder out, and the models of R20
+agree with the routed block within 1.01 ps at every corner. A later
+release that lets the adder back into the top would need another model
+writer; OpenSTA's keeps the arc but leaves the banks' own clock trees out
+of the models' clock insertion (``make model-writer-case``, R19).
 
 
 Metal-only changes
@@ -338,7 +337,7 @@ column and arms, on a 36 um pitch derived in the specification (section
 Spare cells). Each group holds an inverter, a NAND2, a NOR2, an AO22, a
 buffer, an ``SDFHx1`` flop and an ICG clock gate, all RVT, with a tie cell
 for their inputs. Every standard cell of the logic lies within 30 um of a
-group, and within 18.3 um in a bank and 24.1 um in the top (R18). The
+group, and within 18.3 um in a bank and 24.1 um in the top (R20). The
 spare flops are clocked by ``clk`` and sit on the scan chains, and the
 spare clock gates take ``scan_en`` as their test enable. The cells are
 named ``spare_GROUP_KIND`` (``spare_13_flop``, for example), and ``make
@@ -361,24 +360,25 @@ file per corner), the timing and product rules reports, and the sign-off
 reports of the change, which judge the base layers as frozen.
 
 =================================  ================================================================
-Released file (R18)                SHA-256
+Released file (R20)                SHA-256
 =================================  ================================================================
 bank DEF                           ``4966702c61dfdff4c25a978f4d1e293e2aa1e57f9b2c2498ab23d8a8523e54d8``
 bank GDS                           ``ce80e082a80375f10dddd3d034c3ac13331a4de820f036a5a733091f97bbb899``
-top DEF                            ``66249fc397197313b276f27c80d16eb6b2c8abdfceab3657cd4ad2d4bf215347``
-top GDS                            ``1c9d33643358047a3850ec3ab5044c4933ced8576db2daef17295ef7a62d6181``
+top DEF                            ``8f322a1d13f73d3cefa8c5e696c163e235133020d4111e0c6e2745d25ab01542``
+top GDS                            ``a2fdbe4ae4798d1489a0bda0c9971613d96e503fa7d7208569abd50e86993ec8``
 =================================  ================================================================
 
-Two rehearsals were run on this base. Neither is released.
+Two rehearsals were run on this base (first on the R18 base as R16 and
+R17). Neither is released.
 
 ===============================  ==================================  ============  ==============
 Rehearsal                        Change                              Nets routed   Verdict
 ===============================  ==================================  ============  ==============
-revision (R16)                   ``ID`` revision 0x01 to 0x02        4             SIGNOFF PASS
-bank (R17)                       ``rd_ready`` one cycle longer low   8 a copy      SIGNOFF PASS
+revision (R20)                   ``ID`` revision 0x01 to 0x02        4             SIGNOFF PASS
+bank (R20)                       ``rd_ready`` one cycle longer low   8 a copy      SIGNOFF PASS
                                  after reset, one spare flop and
                                  two spare AO22 a copy
-bank, top configuration (R17)    the changed bank in the top         0             SIGNOFF OPEN
+bank, top configuration (R20)    the changed bank in the top         0             SIGNOFF OPEN
 ===============================  ==================================  ============  ==============
 
 In both, ``frozen`` counted no cell added, removed, resized or moved, and
@@ -400,12 +400,10 @@ and they stand in ``signoff/pending``.
 =============================  =======================================================================
 Item                           Figure
 =============================  =======================================================================
-Liberty model at SS            5.15 ps more setup slack on ``rq_lba[3]`` than the routed design,
-                               against a tolerance of 5 ps (R18, and again in R19)
-global-route overflow, top     1 gcell edge one track over before detailed routing, at
-                               (220.6, 115.7) um where the column meets the corners of banks 1 and
-                               3, where zero is the target; detailed routing ends with no marker
-                               (R18)
+global-route overflow, top     2 gcell edges one track over before detailed routing, in the
+                               tightest area (216.6, 115.1) to (218.9, 117.4) um where the column
+                               meets the corners of banks 1 and 3, where zero is the target;
+                               detailed routing ends with no marker (R20; 1 edge in R18)
 =============================  =======================================================================
 
 
@@ -419,10 +417,10 @@ blocks hold an overflow count answers stall. More entries keep more open
 commands in the index, so fewer queries stall on the filter.
 
 Each entry costs about 500 cells in the query unit. The top's own logic
-synthesizes at 37,053 cells at 20 entries against 31,311 at 12 (37,341
-in release 1.1, with the revision ties). About
+synthesizes at 37,053 cells at 20 entries against 31,311 at 12 (37,881
+in release 1.1, with the revision ties and without full adders). About
 3,900 of the difference are the eight entries and the rest the timing
-changes of the query unit. All levels hold 65,528 cells after routing (R18). The setting brings
+changes of the query unit. All levels hold 66,068 cells after routing (R20). The setting brings
 the block nearer its planned size and lowers the stall rate, and it leaves
 the write rate unchanged.
 

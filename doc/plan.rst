@@ -1120,7 +1120,7 @@ runs given:
 Open points
 -----------
 
-* The top's own logic is 37,341 cells at 20 entries (R18) against the planned
+* The top's own logic is 37,881 cells at 20 entries (R20) against the planned
   17,000, which no legal ``INDEX_ENTRIES`` reaches (section Sizes).
 * Bursts of short framing-error commands can lower ``in_tready``
   (section Ring), which the architecture plan does not allow.

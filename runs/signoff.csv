@@ -64,19 +64,19 @@ rehearsal_bank_top,bench_drain_rate_pct,100
 rehearsal_bank_top,bench_ingress_rate_pct,100
 rehearsal_bank_top,bench_serve_hold_max_cycles,762
 rehearsal_bank_top,bench_stall_rate_pct,10.95
-rehearsal_bank_top,cell_area_um2,7856.71
+rehearsal_bank_top,cell_area_um2,7990.74
 rehearsal_bank_top,core_area_um2,74276.4
 rehearsal_bank_top,die_area_um2,74649.6
 rehearsal_bank_top,excepted_endpoints,228
 rehearsal_bank_top,exceptions,7
-rehearsal_bank_top,hold_slack_ns,0.009289
+rehearsal_bank_top,hold_slack_ns,0.006134
 rehearsal_bank_top,max_delays_ns,1.176
 rehearsal_bank_top,period_ns,1.176
-rehearsal_bank_top,power_mw,149.662
-rehearsal_bank_top,setup_slack_ns,0.011923
-rehearsal_bank_top,synth_cells,37341
+rehearsal_bank_top,power_mw,149.812
+rehearsal_bank_top,setup_slack_ns,0.036552
+rehearsal_bank_top,synth_cells,37881
 rehearsal_bank_top,timed_endpoints,46670
-rehearsal_bank_top,wire_length_um,639432
+rehearsal_bank_top,wire_length_um,652632
 rehearsal_revision,bench_commit_latency_max_cycles,6
 rehearsal_revision,bench_drain_latency_max_cycles,19
 rehearsal_revision,bench_drain_latency_mean_cycles,19
@@ -84,16 +84,16 @@ rehearsal_revision,bench_drain_rate_pct,100
 rehearsal_revision,bench_ingress_rate_pct,100
 rehearsal_revision,bench_serve_hold_max_cycles,762
 rehearsal_revision,bench_stall_rate_pct,10.95
-rehearsal_revision,cell_area_um2,7856.71
+rehearsal_revision,cell_area_um2,7990.74
 rehearsal_revision,core_area_um2,74276.4
 rehearsal_revision,die_area_um2,74649.6
 rehearsal_revision,excepted_endpoints,228
 rehearsal_revision,exceptions,7
-rehearsal_revision,hold_slack_ns,0.009289
+rehearsal_revision,hold_slack_ns,0.006134
 rehearsal_revision,max_delays_ns,1.176
 rehearsal_revision,period_ns,1.176
-rehearsal_revision,power_mw,149.661
-rehearsal_revision,setup_slack_ns,0.011923
-rehearsal_revision,synth_cells,36863
+rehearsal_revision,power_mw,149.811
+rehearsal_revision,setup_slack_ns,0.036552
+rehearsal_revision,synth_cells,37617
 rehearsal_revision,timed_endpoints,46670
-rehearsal_revision,wire_length_um,639432
+rehearsal_revision,wire_length_um,652633

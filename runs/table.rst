@@ -32,6 +32,9 @@ R18  journal_bank  release           0 (+108.7)  0         10.1       n/a       
 R18  journal       release           0 (+11.9)   0         9.3        1         0      7,857       r18_release_1_1.rst
 R19  journal_bank  release           0 (+108.7)  0         10.1       n/a       0      1,593       r19_release_repeat.rst
 R19  journal       release           0 (+11.9)   0         9.3        1         0      7,857       r19_release_repeat.rst
+R20  journal       global route      0 (+29.0)   0         9.7        2         n/a    7,991       r20_release_1_1.rst
+R20  journal_bank  release           0 (+108.7)  0         10.1       n/a       0      1,593       r20_release_1_1.rst
+R20  journal       release           0 (+36.6)   0         6.1        2         0      7,991       r20_release_1_1.rst
 ===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 
 The DRC count of a sign-off row is the sign-off deck's markers in rules that stock blocks do

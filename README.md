@@ -10,40 +10,40 @@ ASAP7 at 850 MHz (SS, 0.63 V, 100 C) under the product's manufacturability rules
 
 ![Layout of the top](doc/figures/journal.png)
 
-*The routed top `journal` of release 1.1 (run R18), drawn by `scripts/layout_picture.tcl` (`make
+*The routed top `journal` of release 1.1 (run R20), drawn by `scripts/layout_picture.tcl` (`make
 pictures`): the four bank copies in the quadrants, the column and arms of the top's own logic, the
 header SRAM and the commit log in the column, the top's 29 spare-cell groups in yellow, and clock
 routing. Signal routing and supplies are hidden. The routed bank with its 16 spare groups is in
-`doc/figures/journal_bank.png` (run R18).*
+`doc/figures/journal_bank.png` (run R18; the bank of R20 is the same, byte for byte).*
 
-**Status: release 1.1 has SIGNOFF PASS at both levels, and one of its own hand-off checks
-fails.** Release 1.1 is the release run R18, which ran `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit 24e2481 in 59 minutes and passed sign-off's release bars at both
-levels (record `runs/r18_release_1_1.rst`). The table below gives its figures. Its base layers are
-ready for metal-only ECOs. Both levels hold spare-cell groups, the revision byte of `ID` comes
-from tie cells, and each level has a scripted metal-only ECO stage, which starts only from a base
-equal to the released digests in `runs/base_layout.sha256`. The clean build gave exactly those
-digests. Run R19 repeated the release run on a new machine with sign-off 1.6d, from a clean clone
-of commit e651462 (same RTL, constraints and flow): SIGNOFF PASS at both levels with the same
-figures and digests, and the same single failing hand-off check (record `runs/r19_release_repeat.rst`).
+**Status: release 1.1 has SIGNOFF PASS at both levels, and every own check and hand-off check
+passes.** Release 1.1 is the release run R20, which ran `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit 732fd8e and passed sign-off's release bars at both levels, with
+the record compared (record `runs/r20_release_1_1.rst`). The table below gives its figures. Its
+base layers are ready for metal-only ECOs. Both levels hold spare-cell groups, the revision byte
+of `ID` comes from tie cells, and each level has a scripted metal-only ECO stage, which starts
+only from a base equal to the released digests in `runs/base_layout.sha256`. The clean build
+gave exactly those digests.
 
-Two ECO rehearsals ran on that base, in the working build and again in the release run's clean
-build at commit 4783aaf. The revision rehearsal (R16) and the bank rehearsal (R17) have SIGNOFF
-PASS. The bank rehearsal's top configuration has SIGNOFF OPEN, because sign-off's
+Release 1.1 was first cut as run R18 (commit 24e2481) and repeated on a new machine as R19. Its
+top's hand-off model at SS was 5.15 ps optimistic on `rq_lba[3]`, because the router's model
+writer leaves out an internal arc of the full adder. R20 keeps the full adder out of the top's
+synthesis (the bank is unchanged, byte for byte), and the models now agree with the routed top
+within 1.01 ps. The new top placed differently, so the clock-tree hook moves a clock gate beside
+the root of its tree and keeps a fifth of each slew limit on the scan-enable repair
+(`tools/README.rst`, `runs/r20_release_1_1.rst`).
+
+Two ECO rehearsals ran on the R20 base. The revision rehearsal and the bank rehearsal have
+SIGNOFF PASS. The bank rehearsal's top configuration has SIGNOFF OPEN, because sign-off's
 `frozen` check stops on a level whose layout the ECO leaves unchanged. That item stands in
 `signoff/pending` as a fault of the sign-off command, and the ECO stage's base check stands in
-for it. All three configurations ran again in R19 with sign-off 1.6d, with the same verdicts.
+for it.
 
 Open items, all in `signoff/pending`:
 
-- The hand-off's Liberty model at SS gives `rq_lba[3]` 5.15 ps more setup slack than the routed
-  design, against a tolerance of 5 ps (TT and FF pass). The release run reported the hand-off
-  step as passing, because the target hid a failing corner behind a later passing one. The
-  target is fixed, and the check now fails. The router's model writer leaves out an internal
-  arc of the full adder; OpenSTA's writer keeps it but leaves the banks' own clock trees out of
-  the insertion, so neither gives a correct model (`tools/README.rst`, `make model-writer-case`).
-- Global routing of the top leaves 1 gcell edge one track over before detailed routing, against
-  zero. Detailed routing ends with no marker.
+- Global routing of the top leaves 2 gcell edges one track over before detailed routing, against
+  zero (1 in R18). Detailed routing ends with no marker.
+- `rehearsal_bank_top:frozen`, a fault of the sign-off command (above).
 
 Release 1.0 (run R13, commit 4be6376) still builds from its commit.
 
@@ -51,23 +51,24 @@ Release 1.0 (run R13, commit 4be6376) still builds from its commit.
 followed the timing of the top at 20 entries (R08, R09) and the arming of the RTL assertions in
 gate-level runs (R10). Since then one change has been made, with its reason: the revision byte of
 `ID` comes from tie cells behind a wrapper (commit d408fd7), so that a metal-only revision can
-change it. Later RTL changes need a reason from a report, a review finding or a failing test. The chip team's notes are in `doc/integration.rst`.
+change it. The synthesis of the top changed once more in R20 (no full adder), the RTL did not.
+Later RTL changes need a reason from a report, a review finding or a failing test. The chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
 Figures are measured, at SS with 5% derates and uncertainty, unless marked. Figures that rest on
-the typical-only SRAM views are estimates. All come from the release run R18 on commit 24e2481.
+the typical-only SRAM views are estimates. All come from the release run R20 on commit 732fd8e.
 
 | Target | Limit | journal_bank | journal |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +108.7 ps | +11.9 ps |
-| Hold at FF | slack >= 0 | +10.1 ps | +9.3 ps |
+| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +108.7 ps | +36.6 ps |
+| Hold at FF | slack >= 0 | +10.1 ps | +6.1 ps |
 | Scan shift, setup at SS | 10 ns | +3.20 ns | +0.89 ns |
 | Register port on `clk_reg` | 4 ns in and out | n/a | met (slack check) |
 | Port budgets (530, 590, 470, 590 ps) | as locked | met (sdc check) | met (sdc check) |
-| Clock insertion, flat from `clk` | at most 600 ps | 241.5 ps mean in the bank | 519.6 ps at SS (own check) |
-| Flat timing across the hierarchy | slack >= 0 | n/a | setup +12.2 ps, hold +9.2 ps (own check) |
-| SLVT share | at most 32% | 0.1% | 2.3% |
+| Clock insertion, flat from `clk` | at most 600 ps | 241.5 ps mean in the bank | 539.7 ps at SS (own check) |
+| Flat timing across the hierarchy | slack >= 0 | n/a | setup +42.9 ps, hold +6.1 ps (own check) |
+| SLVT share | at most 32% | 0.1% | 3.1% |
 | Partition utilization at start | 54% | 54.0% (58.6% final) | n/a |
 | Plain channels | at most 12 um | n/a | 0.16 um |
 | Clock trunks below their layers | 0 | 0 | 0 |
@@ -77,20 +78,20 @@ the typical-only SRAM views are estimates. All come from the release run R18 on 
 | Flops on scan chains, spares included | every flop | 1,855 of 1,855 | 10,646 of 10,646 |
 | Static drop per rail, fed at the bumps | bank 0.5%, top 2.0% | 0.160% | 1.74% VDD, 1.76% VSS |
 | DRC beyond a stock block's rules, LVS | none, clean | none, clean | none, clean |
-| Global-route overflow before detailed routing | 0 | 0 | 1 edge (open) |
-| Hand-off Liberty model against routed timing | within 5 ps | n/a | SS 5.15 ps (open), TT 2.98 ps, FF 2.24 ps |
+| Global-route overflow before detailed routing | 0 | 0 | 2 edges (open) |
+| Hand-off Liberty model against routed timing | within 5 ps | n/a | SS 1.01 ps, TT 0.59 ps, FF 0.63 ps |
 | Ingress and drain rate (workload) | at least 99.5% | 100.00% | 100.00% |
 | Read stall rate (workload) | none | 10.95% | 10.95% |
 | Answer latency of a query | within 5 cycles | n/a | exactly 5 (bench) |
-| Cells at synthesis | ceiling 48,000 and 34,000, bar 1.5 times | 7,068 | 37,341 |
+| Cells at synthesis | ceiling 48,000 and 34,000, bar 1.5 times | 7,068 | 37,881 |
 | Die area (goal) | 12,411 and 74,650 um2 | 12,410 um2 | 74,650 um2 |
 | Coverage, lines and branches | at least 90% | 98.2%, 98.6% | 99.4%, 99.0% |
 | Mutants caught, all and control | 85% and 70% | 86.7%, 100% | 93.3%, 90.0% |
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
-Power is 30.0 mW a bank and 149.7 mW for the whole block, an estimate on the SRAMs' typical-only
+Power is 30.0 mW a bank and 149.8 mW for the whole block, an estimate on the SRAMs' typical-only
 views. The die is 345.6 x 216 um and a bank 124.902 x 99.36 um. The sizes and the outline are
-derived in the specification (`doc/plan.rst`). All levels hold 65,528 cells after placement and
+derived in the specification (`doc/plan.rst`). All levels hold 66,068 cells after placement and
 routing, against about 113,000 in the customer's estimate. The scan shift simulation passes all
 64 chains of the top, the bank chains included, and the four-state reset check passes. The five
 worst setup and hold paths of each level at sign-off are listed in the release record.
@@ -99,17 +100,20 @@ worst setup and hold paths of each level at sign-off are listed in the release r
 
 What is met but with little room, and what the checks leave unseen. Records are in `runs/`.
 
-- Top setup +11.9 ps at SS, limited by `rq_lba[3]` into the query's end-of-range adders
-  (`query_end_low`); top hold +9.3 ps at FF; bank hold +10.1 ps at FF, on scan paths (R18, R19).
-- The SS Liberty model is 5.15 ps optimistic on `rq_lba[3]` (open item `handoff-liberty-ss`).
-  The TT and FF models are checked against one extraction, since the kit has one set of
-  extraction rules: they test the libraries, not a corner's wires.
+- Top hold +6.1 ps at FF, on scan paths between drain FIFO entries, where the top's routed
+  repair aims at 5 ps (R20; +9.3 ps in R18). Bank hold +10.1 ps at FF on scan paths, against
+  its 10 ps margin. Top setup is +36.6 ps at SS, limited by `rq_lba[2]` into the query's
+  near-bound registers (`query_near_low`).
+- The TT and FF Liberty models are checked against one extraction, since the kit has one set of
+  extraction rules: they test the libraries, not a corner's wires. The top's models hold no full
+  adder only because synthesis keeps it out; the router's model writer still drops the adder's
+  internal arc (`tools/README.rst`, `make model-writer-case`).
 - The top's routed repair times the router's own extraction, which reads about 7% more
   capacitance than sign-off's. The bank's routed ECO does one repair round and does not check
   its result against the hold margin; the stage reports after it do.
-- Three of the ten stop conditions of the spare-cell and revision hooks have no bad input: a
-  missing master, no free place for a spare group, and no free row beside the read multiplexer
-  (`make hooks-bad-bank hooks-bad-top` covers the other seven).
+- One of the ten stop conditions of the spare-cell and revision hooks has no bad input: a
+  missing master, since a database's masters can be neither removed nor renamed (`make
+  hooks-bad-bank hooks-bad-top` covers the other nine).
 - The bank rehearsal's change is seen only by a bank-level bench; the top's bench alone kills
   83.3% of its mutants. Top mutant S-7 (an access held through a core reset, performed one cycle
   early) is seen by no port or register (the review table).
@@ -118,7 +122,7 @@ What is met but with little room, and what the checks leave unseen. Records are 
   for 3 of its compare points. The index model runs at 235 s of its 5-minute budget.
 - Departures written in the specification: `in_tready` can drop for a few cycles under bursts of
   short framing-error commands, and the drain FIFO sits in the column.
-- Global routing of the top leaves 1 gcell edge one track over (open item `grt-overflow-top`).
+- Global routing of the top leaves 2 gcell edges one track over (open item `grt-overflow-top`).
 
 ## Building
 
