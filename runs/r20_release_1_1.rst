@@ -166,7 +166,9 @@ The row ``rehearsal_bank_top:frozen`` in ``signoff/pending`` stays, with the ECO
 check standing in. A run that is not SIGNOFF PASS writes no figures with ``--record``, so
 this configuration's figures were renewed by a partial run of the checks that give them
 (``--record --only bench,size,design,placement,routing,power,slack,exceptions,constrained,record``,
-9 passed, 20 figures written, equal to the top's).
+9 passed, 20 figures written, equal to the top's). A whole run of the configuration without ``--record`` then
+compared them: ``record`` 22 of 22 passed, and the verdict was SIGNOFF OPEN with 30 passed and
+``frozen`` open alone.
 
 The hook cases
 --------------
