@@ -47,9 +47,10 @@ Model writers
 -------------
 
 ``make model-writer-case`` ran in the same build. The router's model and OpenSTA's model of the
-small design of ``tests/cases/model_writer`` against the design's own timing at SS::
+small design of ``tests/cases/model_writer`` against the design's own timing at SS (the log names
+the router by its tool; that excerpt as printed is kept under ``tools/``)::
 
-    model written by laypnr:
+    model written by the router:
       in1 setup slack: design 843.5 ps, model 843.5 ps
       in3 setup slack: design 917.2 ps, model 903.4 ps
       in4 setup slack: design 914.7 ps, model 901.0 ps
