@@ -7,14 +7,15 @@ override TOOL_THREADS := 4
 # SYNTHESIS
 # $(call synthesize,TOP,OUTPUT_DIR,SDC,BLACKBOXES,SOURCES,RESETS[,DONT_USE])
 SYNTH_AIM ?= 0.85
+# Synthesis times the layout's grade (LAYOUT_GRADE, flow/flow.mk).
 synthesize = PLATFORM_DIR=$(abspath $(PRODUCT_PLATFORM)) SYNTH_AIM=$(SYNTH_AIM) SYNTH_RESETS="$(6)" SYNTH_DONT_USE="$(7)" \
-	SIGNOFF_MODE=func $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(TOOL_THREADS) $(4) -- $(5) > $(2)/synth.log 2>&1 \
+	SIGNOFF_MODE=func GRADE=$(LAYOUT_GRADE) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(TOOL_THREADS) $(4) -- $(5) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
 # PLACE AND ROUTE
 # $(call orfs,LEVEL[,CONFIG]) runs the flow's make for one level with flow/LEVEL/CONFIG.mk
-# (config.mk when not given); the stage targets follow.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# (config.mk when not given), in the layout's grade; the stage targets follow.
+orfs = GRADE=$(LAYOUT_GRADE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/$(1)/$(or $(2),config).mk) WORK_HOME=$(abspath build/$(1)/orfs) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
