@@ -15,9 +15,14 @@ foreach corner $corners {
             read_liberty {*}$scope $lib_dir/asap7sc7p5t_[subst $group]
         }
     }
-    # SRAM and block views
+    # SRAM and block views, and views of one corner in STAGE_LIBS_<corner>
     foreach lib $::env(STAGE_LIBS) {
         read_liberty {*}$scope $lib
+    }
+    if {[info exists ::env(STAGE_LIBS_$corner)]} {
+        foreach lib $::env(STAGE_LIBS_$corner) {
+            read_liberty {*}$scope $lib
+        }
     }
 }
 

@@ -52,6 +52,13 @@ set before [net_pins $block]
 # The case on scan_en is lifted here too, so that the repair sees the slew on its tree.
 unset_case_analysis [get_ports scan_en]
 
+# A level's own global-route settings, where it names them, come first, so that the changed nets
+# see the same layers and adjustments as the base.
+if {[info exists ::env(ECO_GLOBAL_ROUTE_TCL)]} {
+    foreach settings $::env(ECO_GLOBAL_ROUTE_TCL) {
+        source $settings
+    }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0

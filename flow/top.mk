@@ -31,12 +31,12 @@ top_report = $(if $(filter extracted,$(2)),$(call extract_stage,$(TOP)/$(1),$(TO
 # $(call top_stage,LOG,TARGETS) runs stages of the flow and shows the errors of a failed one.
 top_stage = $(top_backend) $(2) > $(TOP)/$(1).log 2>&1 || { grep -E "Error|ERROR" $(TOP)/$(1).log | tail -5; exit 1; }
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 # clock tree
 $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
 	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_BACKEND) flow/top_cts_setup.tcl flow/top_clock_tree.tcl \
-		constraints/journal.sdc $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB) -- $(TOOL_THREADS)
+		constraints/journal.sdc $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB) -- $(TOOL_THREADS) $(LAYOUT_GRADE)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	rm -f $(TOP)/4_cts.* $(TOP)/5_* $(TOP)/6_*
@@ -58,7 +58,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 
 # detailed route and filler cells
 $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_BACKEND) tools/top_routed_timing.tcl constraints/journal.sdc -- $(TOOL_THREADS)
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_BACKEND) tools/top_routed_timing.tcl constraints/journal.sdc -- $(TOOL_THREADS) $(LAYOUT_GRADE)
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	rm -f $(TOP)/5_route.* $(TOP)/6_*
@@ -67,10 +67,40 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call top_save,5_route)
 	$(call top_report,5_route,extracted)
 
+# ECO on the routed database: setup and hold repaired on the open extractor's wires, which is
+# what sign-off times, in both modes at once (the case on scan_en is lifted), then incremental
+# routing with the top's own global-route settings. The router's repair after detailed routing
+# times its own extraction, about 7% more capacitance, which hides hold, so it repairs setup only.
+TOP_ECO_SCRIPTS = flow/route_eco.tcl tools/eco_hold.tcl flow/open_corners.tcl flow/extract_parasitics.tcl \
+	flow/top_global_route.tcl tools/top_global_route.tcl
+TOP_HOLD_MARGIN = $(shell sed -n 's/^export TOP_HOLD_MARGIN = //p' flow/journal/backend.mk)
+TOP_SEED = $(shell sed -n 's/^export OR_SEED = //p' flow/journal/backend.mk)
+
+$(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BACKEND) constraints/journal.sdc $(TOP_ECO_SCRIPTS) \
+		$(PRODUCT_PLATFORM)/fastroute.tcl $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB) -- $(FLOW_DONT_USE) $(TOOL_THREADS) $(LAYOUT_GRADE)
+
+$(TOP)/5_4_eco.odb: $(TOP)/eco.stamp
+	rm -f $(TOP)/5_4_eco.* $(TOP)/6_*
+	$(call extract_stage,$(TOP)/5_route,$(TOP_LEFS))
+	STAGE_DB=$(TOP)/5_route.odb STAGE_SDC=constraints/journal.sdc STAGE_LIBS="$(SRAM_LIBS)" \
+		STAGE_LIBS_slow=$(TOP_BANK_SLOW_LIB) STAGE_LIBS_fast=$(TOP_BANK_FAST_LIB) \
+		STAGE_CORNERS="slow fast" STAGE_SPEF=$(TOP)/5_route.spef PLATFORM_DIR=$(PRODUCT_PLATFORM) PRODUCT_LEVEL=top \
+		PRODUCT_PADDING_TCL=$(PRODUCT_PLATFORM)/product/padding.tcl ECO_DONT_USE="$(FLOW_DONT_USE)" \
+		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+		ECO_GLOBAL_ROUTE_TCL="$(PRODUCT_PLATFORM)/fastroute.tcl tools/top_global_route.tcl" \
+		HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) ECO_HOLD_TCL=tools/eco_hold.tcl OR_SEED=$(TOP_SEED) \
+		ECO_DB=$(TOP)/5_4_eco.odb.new ECO_SDC=$(TOP)/5_4_eco.sdc \
+		$(call pnr_script,flow/route_eco.tcl,$(TOP)/eco.log)
+	mv $(TOP)/5_4_eco.odb.new $(TOP)/5_4_eco.odb
+	STAGE_DB=$(TOP)/5_4_eco.odb STAGE_DEF=$(TOP)/5_4_eco.def $(call pnr_script,flow/export_stage.tcl,$(TOP)/5_4_eco.def.log)
+	$(call top_report,5_4_eco,extracted)
+
 # final database, DEF and GDS with the four banks merged
-$(TOP)/6_final.odb: $(TOP)/5_route.odb build/journal_bank/6_final.gds flow/top_layer_rc.tcl flow/gds_without_dates.py
+$(TOP)/6_final.odb: $(TOP)/5_4_eco.odb build/journal_bank/6_final.gds flow/top_layer_rc.tcl flow/gds_without_dates.py
 	rm -f $(TOP)/6_*
-	$(call top_restore,5_route)
+	cp $(TOP)/5_4_eco.odb $(journal_RESULTS)/5_route.odb
+	cp $(TOP)/5_4_eco.sdc $(journal_RESULTS)/5_route.sdc
 	$(call top_stage,final,do-finish do-gds)
 	cp $(journal_RESULTS)/6_final.odb $(journal_RESULTS)/6_final.def $(TOP)/
 	$(call gds_without_dates,$(journal_RESULTS)/6_final.gds,$(TOP)/6_final.gds)
@@ -81,4 +111,5 @@ $(TOP)/6_final.def $(TOP)/6_final.gds: $(TOP)/6_final.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_4_eco.odb
 top-final: $(TOP)/6_final.odb

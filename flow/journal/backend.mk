@@ -24,6 +24,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+# The router's repair after detailed routing aims at the setup margin; the ECO stage's hold repair
+# on the open extractor's wires at the hold margin.
 export TOP_SETUP_MARGIN = 10
 export TOP_HOLD_MARGIN = 5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
