@@ -14,8 +14,8 @@ SIGNOFF_FLAGS ?=
 	ci-early-bank ci-early-top ci-xcheck
 
 # LANDING CHECKS
-CI_STEPS = ci-lock ci-feed-points ci-function-top ci-function-bank ci-bank-place ci-equivalence ci-floorplan floorplan-check-bad \
-	ci-early-bank ci-top-synth ci-early-top ci-xcheck ci-checks ci-scan-bank ci-rehearsal-bench
+CI_STEPS = ci-lock ci-feed-points ci-function-top ci-function-bank ci-bench-1ghz ci-bank-place ci-equivalence ci-floorplan \
+	floorplan-check-bad ci-early-bank ci-top-synth ci-early-top ci-grade ci-xcheck ci-checks ci-scan-bank ci-rehearsal-bench
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -23,19 +23,47 @@ test:
 ci-lock:
 	$(SIGNOFF) lock
 
+# The bench runs in both grades; coverage and mutants, which the period does not change, in the
+# specification's grade only. make signoff runs every check in both.
 ci-function-top:
 	$(SIGNOFF) run signoff/journal.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-journal
 
 ci-function-bank:
 	$(SIGNOFF) run signoff/journal_bank.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-journal_bank
 
+ci-bench-1ghz:
+	$(SIGNOFF) run signoff/journal_1ghz.toml --only design,bench -j $(SIGNOFF_CORES) --out build/ci/signoff-journal_1ghz
+	$(SIGNOFF) run signoff/journal_bank_1ghz.toml --only design,bench -j $(SIGNOFF_CORES) --out build/ci/signoff-journal_bank_1ghz
+
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 ci-early-bank: build/journal_bank/3_place.def
 	$(SIGNOFF) run signoff/journal_bank.toml --early build/journal_bank/3_place.def -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/journal_bank_1ghz.toml --early build/journal_bank/3_place.def -j $(SIGNOFF_CORES)
 
 ci-early-top: $(journal_NETLIST)
 	$(SIGNOFF) run signoff/journal.toml --early $(journal_NETLIST) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/journal_1ghz.toml --early $(journal_NETLIST) -j $(SIGNOFF_CORES)
+
+# THE GRADE BINDS
+# Each level's constraints stop when GRADE is unset, and the bank's 1 GHz configuration fails on
+# the period when its modes name the 850 MHz grade. The target passes only when both are seen.
+# Both constraints are read on the placed bank, since the stop comes before they name a port.
+GRADE_CHECKS = build/checks/grade
+
+ci-grade: build/journal_bank/3_place.odb build/journal_bank/3_place.def
+	rm -rf $(GRADE_CHECKS)
+	mkdir -p $(GRADE_CHECKS)
+	for level in journal_bank journal; do \
+		! env -u GRADE STAGE_DB=build/journal_bank/3_place.odb STAGE_SDC=constraints/$$level.sdc STAGE_LIBS= \
+			PLATFORM_DIR=$(PRODUCT_PLATFORM) $(PNR_BATCH) tests/cases/read_sdc.tcl > $(GRADE_CHECKS)/unset_$$level.log 2>&1 || exit 1; \
+		grep -F "constraints/$$level.sdc: GRADE is unset" $(GRADE_CHECKS)/unset_$$level.log || exit 1; \
+	done
+	sed 's/GRADE = "1ghz"/GRADE = "850mhz"/' signoff/journal_bank_1ghz.toml > $(GRADE_CHECKS)/journal_bank_1ghz_at_850mhz.toml
+	grep -c 'GRADE = "850mhz"' $(GRADE_CHECKS)/journal_bank_1ghz_at_850mhz.toml | grep -qx 2
+	! $(SIGNOFF) run $(GRADE_CHECKS)/journal_bank_1ghz_at_850mhz.toml --early build/journal_bank/3_place.def -j $(SIGNOFF_CORES) \
+		> $(GRADE_CHECKS)/at_850mhz.log 2>&1
+	grep -F "fail period/func: clk: 1.176 ns (at most 1, [[timing.clock]] period_ns)" $(GRADE_CHECKS)/at_850mhz.log
 
 build/journal_bank/3_place.def: build/journal_bank/3_place.odb
 
@@ -115,7 +143,7 @@ BANK_SPEF ?= build/signoff/journal_bank/parasitics/SS.spef
 CHECK_ENV = PLATFORM_DIR=$(PRODUCT_PLATFORM) TOP_DB=$(TOP_DB) BANK_DB=$(BANK_DB)
 FLAT_ENV = $(CHECK_ENV) TOP_SPEF=$(TOP_SPEF) BANK_SPEF=$(BANK_SPEF)
 
-.PHONY: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing \
+.PHONY: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing $(GRADES:%=check-flat-timing-%) \
 	check-scan-bank check-spares-bank check-spares-top check-chains-bank check-chains-top checks checks-bad
 
 check-rules-bank:
@@ -140,10 +168,16 @@ check-insertion:
 	$(FLAT_ENV) $(PNR_BATCH) scripts/check_insertion.tcl | tee build/checks/insertion.rpt
 	tail -1 build/checks/insertion.rpt | grep -qx PASS
 
-check-flat-timing:
+# Flat timing depends on the period, so it runs in each grade.
+check-flat-timing: $(GRADES:%=check-flat-timing-%)
+
+define grade_flat_timing
+check-flat-timing-$(1):
 	mkdir -p build/checks
-	$(FLAT_ENV) $(PNR_BATCH) scripts/flat_timing.tcl | tee build/checks/flat_timing.rpt
-	tail -1 build/checks/flat_timing.rpt | grep -qx PASS
+	GRADE=$(1) CHECK_DIR=build/checks/flat_$(1) $$(FLAT_ENV) $$(PNR_BATCH) scripts/flat_timing.tcl | tee build/checks/flat_timing_$(1).rpt
+	tail -1 build/checks/flat_timing_$(1).rpt | grep -qx PASS
+endef
+$(foreach g,$(GRADES),$(eval $(call grade_flat_timing,$(g))))
 
 check-scan-bank:
 	mkdir -p build/checks/journal_bank
@@ -261,18 +295,29 @@ pictures: doc/figures/journal_bank.png doc/figures/journal.png
 include handoff.mk
 include tools/model_writer.mk
 
-# SIGN-OFF OF BOTH LEVELS
-# Each level is rebuilt to GDS first; the bank is signed off before the top, which reads its run.
-.PHONY: signoff-bank signoff-top handoff pictures
+# SIGN-OFF OF BOTH LEVELS IN BOTH GRADES
+# Each level is rebuilt to GDS first and judged in each grade by a configuration of its own on
+# the same layout; the bank is signed off before the top, which reads the bank's run of its grade.
+.PHONY: signoff-bank signoff-top handoff pictures $(foreach g,$(GRADES),signoff-bank-$(g) signoff-top-$(g))
 
-signoff-bank: bank-final
-	$(SIGNOFF) run signoff/journal_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# $(call grade_config,LEVEL,GRADE) names the level's sign-off configuration of a grade.
+grade_config = signoff/$(1)$(if $(filter 1ghz,$(2)),_1ghz).toml
 
-signoff-top: top-final
-	$(SIGNOFF) run signoff/journal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# Phony targets take no pattern rule, so each grade's targets are written out here.
+define grade_signoff
+signoff-bank-$(1): bank-final
+	$$(SIGNOFF) run $$(call grade_config,journal_bank,$(1)) -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS)
+
+signoff-top-$(1): top-final
+	$$(SIGNOFF) run $$(call grade_config,journal,$(1)) -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS)
+endef
+$(foreach g,$(GRADES),$(eval $(call grade_signoff,$(g))))
+
+signoff-bank: $(GRADES:%=signoff-bank-%)
+signoff-top: $(GRADES:%=signoff-top-%)
 
 signoff:
-	scripts/run_steps.sh signoff-bank signoff-top checks handoff
+	scripts/run_steps.sh $(GRADES:%=signoff-bank-%) $(GRADES:%=signoff-top-%) checks handoff rehearsal-revision rehearsal-bank
 
 # WORST PATHS
 # The five worst setup and hold paths of each level, read from the sign-off runs' timing reports.

@@ -34,7 +34,8 @@ handoff:
 	STAGE_DB=$(HANDOFF_DB) PLATFORM_DIR=$(PRODUCT_PLATFORM) ABSTRACT_LEF=$(HANDOFF)/journal.lef \
 		$(call pnr_script,scripts/top_abstract.tcl,$(HANDOFF)/logs/abstract.log)
 
-	# timing models, one corner and mode a session
+	# timing models, one corner and mode a session; a model holds the layout's arcs, which no grade
+	# changes, so one set serves both grades (the Liberty checks below judge it in each)
 	for corner in $(HANDOFF_CORNERS); do \
 		tag=$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/'); \
 		for mode in $(HANDOFF_MODES); do \
@@ -46,13 +47,13 @@ handoff:
 		cp $(HANDOFF_PARASITICS)/$$tag.spef $(HANDOFF)/journal_$$tag.spef; \
 	done
 
-	# constraints of each mode
-	for mode in $(HANDOFF_MODES); do \
-		$(HANDOFF_VIEW_ENV) STAGE_CORNERS=slow SIGNOFF_MODE=$$mode \
+	# constraints of each grade and mode
+	for grade in $(GRADES); do for mode in $(HANDOFF_MODES); do \
+		$(HANDOFF_VIEW_ENV) GRADE=$$grade STAGE_CORNERS=slow SIGNOFF_MODE=$$mode \
 			STAGE_LIBS="$(SRAM_LIBS) $(HANDOFF_BANK_VIEWS)/journal_bank_slow.lib" \
-			STAGE_SPEF=$(HANDOFF_PARASITICS)/SS.spef MODE_SDC=$(HANDOFF)/journal_$$mode.sdc \
-			$(call pnr_script,scripts/mode_sdc.tcl,$(HANDOFF)/logs/sdc_$$mode.log) || exit 1; \
-	done
+			STAGE_SPEF=$(HANDOFF_PARASITICS)/SS.spef MODE_SDC=$(HANDOFF)/journal_$${grade}_$$mode.sdc \
+			$(call pnr_script,scripts/mode_sdc.tcl,$(HANDOFF)/logs/sdc_$${grade}_$$mode.log) || exit 1; \
+	done; done
 
 	# netlist with every port, scan outputs included
 	STAGE_DB=$(HANDOFF_DB) NETLIST_OUT=$(HANDOFF)/journal.v REMOVED_PORTS= \
@@ -86,15 +87,15 @@ HANDOFF_LEF_REFERENCE = --def $(HANDOFF_DEF) --rules $(PRODUCT_PLATFORM)/product
 HANDOFF_CHECKS = $(HANDOFF)/checks
 
 # $(call port_timing,SIDE,CORNER,MODE,OUTPUT[,MODEL_LIB]) times every data port at one corner, with
-# that corner's parasitics and bank view on the routed side.
+# that corner's parasitics and bank view on the routed side, in the grade that GRADE names.
 port_timing = $(HANDOFF_VIEW_ENV) STAGE_CORNERS=$(2) SIGNOFF_MODE=$(3) TIMING_VIEW=1 PORT_SIDE=$(1) PORT_TIMING=$(4) \
 	STAGE_LIBS="$(SRAM_LIBS) $(if $(5),,$(HANDOFF_BANK_VIEWS)/journal_bank_$(2).lib)" \
 	STAGE_SPEF=$(HANDOFF_PARASITICS)/$$(echo $(2) | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/').spef \
 	MODEL_WRAPPER=$(HANDOFF_CHECKS)/wrapper.v $(if $(5),MODEL_LIB=$(5)) \
 	$(call pnr_script,scripts/port_timing.tcl,$(4:.txt=.log))
 
-LIBERTY_CHECK = python3 scripts/check_liberty.py --routed $(HANDOFF_CHECKS)/routed_$${tag}_$$mode.txt \
-	--model $(HANDOFF_CHECKS)/model_$${tag}_$$mode.txt --lib $(HANDOFF)/journal_$${tag}_$$mode.lib --sdc constraints/journal.sdc
+LIBERTY_CHECK = python3 scripts/check_liberty.py --routed $(HANDOFF_CHECKS)/routed_$${grade}_$${tag}_$$mode.txt \
+	--model $(HANDOFF_CHECKS)/model_$${grade}_$${tag}_$$mode.txt --lib $(HANDOFF)/journal_$${tag}_$$mode.lib --sdc constraints/journal.sdc
 
 handoff-checks:
 	rm -rf $(HANDOFF_CHECKS)
@@ -102,14 +103,16 @@ handoff-checks:
 	$(call handoff_check,$(HANDOFF_PYTHON) scripts/check_gds.py --gds $(HANDOFF)/journal.gds $(HANDOFF_GDS_CELLS),$(HANDOFF_CHECKS)/gds.rpt)
 	$(call handoff_check,python3 scripts/check_abstract.py --lef $(HANDOFF)/journal.lef $(HANDOFF_LEF_REFERENCE),$(HANDOFF_CHECKS)/abstract.rpt)
 	$(call handoff_check,python3 scripts/check_pin_order.py --csv doc/journal_pins.csv --def $(HANDOFF_DEF),$(HANDOFF_CHECKS)/pins.rpt)
-	# every model at its own corner; handoff_check sets status itself, so the tally is failed
-	failed=0; for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	# every model at its own corner, in each grade; handoff_check sets status itself, so the tally is failed
+	failed=0; for grade in $(GRADES); do export GRADE=$$grade; \
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 		tag=$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/'); \
-		$(call port_timing,routed,$$corner,$$mode,$(HANDOFF_CHECKS)/routed_$${tag}_$$mode.txt) || exit 1; \
-		$(call port_timing,model,$$corner,$$mode,$(HANDOFF_CHECKS)/model_$${tag}_$$mode.txt,$(HANDOFF)/journal_$${tag}_$$mode.lib) \
+		$(call port_timing,routed,$$corner,$$mode,$(HANDOFF_CHECKS)/routed_$${grade}_$${tag}_$$mode.txt) || exit 1; \
+		$(call port_timing,model,$$corner,$$mode,$(HANDOFF_CHECKS)/model_$${grade}_$${tag}_$$mode.txt,$(HANDOFF)/journal_$${tag}_$$mode.lib) \
 			|| exit 1; \
-		$(call handoff_check,$(LIBERTY_CHECK),$(HANDOFF_CHECKS)/liberty_$${tag}_$$mode.rpt) || failed=1; \
-	done; done; exit $$failed
+		echo "grade $$grade:"; \
+		$(call handoff_check,$(LIBERTY_CHECK),$(HANDOFF_CHECKS)/liberty_$${grade}_$${tag}_$$mode.rpt) || failed=1; \
+	done; done; done; exit $$failed
 
 # Each check must fail on its bad input, made from the good view by a case in tests/cases;
 # this target passes only when all four do.

@@ -6,11 +6,29 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 set timing_view [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)}]
 
+# SPEED GRADE
+# One layout serves both grades, and every reader of these constraints names its grade in GRADE:
+# 850mhz, the specification's, or 1ghz. The core interface budgets keep the shares of the period
+# that the specification's take (45% in, 50% query, 40% drain, 50% answer).
+if {![info exists ::env(GRADE)]} {
+    error "constraints/journal.sdc: GRADE is unset; name the speed grade, 850mhz or 1ghz"
+}
+set grade $::env(GRADE)
+#                  core period  in_*  rq_*  dr_*  rs_*   (ps)
+set grade_table {
+    850mhz         {1176        530   590   470   590}
+    1ghz           {1000        450   500   400   500}
+}
+if {![dict exists $grade_table $grade]} {
+    error "constraints/journal.sdc: unknown speed grade GRADE=$grade; use 850mhz or 1ghz"
+}
+lassign [dict get $grade_table $grade] core_period ingress_budget query_budget drain_budget answer_budget
+
 # CLOCKS
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 1176
+    set clk_period $core_period
 }
 set reg_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -42,26 +60,26 @@ set core [at_mean_arrival clk]
 
 # ingress
 set ingress [get_ports {in_tdata[*] in_tvalid in_tlast in_tag[*] in_lba[*] in_count[*]}]
-set_input_delay {*}$core -max 530 $ingress
+set_input_delay {*}$core -max $ingress_budget $ingress
 set_input_delay {*}$core -min 0 $ingress
-set_output_delay {*}$core -max 530 [get_ports in_tready]
+set_output_delay {*}$core -max $ingress_budget [get_ports in_tready]
 set_output_delay {*}$core -min 0 [get_ports in_tready]
 
 # drain
 set drain [get_ports {dr_data[*] dr_valid dr_last dr_end dr_tag[*] dr_lba[*] dr_error}]
-set_output_delay {*}$core -max 470 $drain
+set_output_delay {*}$core -max $drain_budget $drain
 set_output_delay {*}$core -min 0 $drain
-set_input_delay {*}$core -max 470 [get_ports dr_ready]
+set_input_delay {*}$core -max $drain_budget [get_ports dr_ready]
 set_input_delay {*}$core -min 0 [get_ports dr_ready]
 
 # read query
 set query [get_ports {rq_valid rq_id[*] rq_lba[*] rq_count[*]}]
-set_input_delay {*}$core -max 590 $query
+set_input_delay {*}$core -max $query_budget $query
 set_input_delay {*}$core -min 0 $query
 
 # read answer and serve
 set answer [get_ports {rs_valid rs_id[*] rs_code[*] rs_lba[*] rs_count[*] rs_data_valid rs_data[*] rs_data_last rs_data_error rs_data_id[*]}]
-set_output_delay {*}$core -max 590 $answer
+set_output_delay {*}$core -max $answer_budget $answer
 set_output_delay {*}$core -min 0 $answer
 
 # scan, chains 0 to 62 on clk
@@ -101,16 +119,16 @@ set_output_delay {*}$front -min 0 [get_ports {scan_out[63]}]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 # The asynchronous resets are bounded to one core period instead of being timed against a clock.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n rst_reg_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rst_reg_n}]
 # Hold has no meaning at the first stage of a synchronizer.
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # The register bridge holds its words stable while the request level crosses two synchronizer
 # stages, so core to front-end paths only need their skew bounded, to one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks clk_reg]
 # Hold is not checked between the asynchronous clocks; the handshake sets the capture time.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 # The acknowledge level and read data come back the same way, bounded to one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk]
 # Hold is not checked between the asynchronous clocks; the handshake sets the capture time.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]

@@ -6,11 +6,27 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 set timing_view [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)}]
 
+# SPEED GRADE
+# One layout serves both grades, and every reader of these constraints names its grade in GRADE:
+# 850mhz, the specification's, or 1ghz.
+if {![info exists ::env(GRADE)]} {
+    error "constraints/journal_bank.sdc: GRADE is unset; name the speed grade, 850mhz or 1ghz"
+}
+set grade $::env(GRADE)
+set grade_table {
+    850mhz 1176
+    1ghz   1000
+}
+if {![dict exists $grade_table $grade]} {
+    error "constraints/journal_bank.sdc: unknown speed grade GRADE=$grade; use 850mhz or 1ghz"
+}
+set core_period [dict get $grade_table $grade]
+
 # CLOCK
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 1176
+    set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [all_clocks]

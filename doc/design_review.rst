@@ -322,12 +322,17 @@ serious.
        macro stays in place, and the top's ``levels`` would judge the base
        bank.
      - serious
-     - The bank rehearsal's top configuration reads the changed bank's RTL,
-       views, GDS and sign-off report, keeps its own frozen check, and the
-       rules report runs on the changed databases.
-     - R17, where the top's ``levels`` passes on the changed bank. The
-       top's own ``frozen`` stays open (sign-off refuses a layout equal to
-       its start), and the base check of the rebuilt top stands in.
+     - The bank rehearsal's top configurations read the changed bank's RTL,
+       views, GDS and sign-off report of their grade, and the rules report
+       runs on the changed databases. They have no frozen check: the plan
+       kept one, which was wrong, since a bank ECO leaves the top's DEF
+       unchanged and sign-off refuses, by design, to compare a layout with
+       itself. The ECO stage's base check shows the top DEF equal to its
+       released digest, and the bank configuration's ``frozen`` judges the
+       change.
+     - R17, where the top's ``levels`` passes on the changed bank; the
+       base check of ``make rehearsal-bank-eco``; ``frozen`` of the bank
+       rehearsal
 
 Surviving mutants
 -----------------

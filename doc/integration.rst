@@ -181,24 +181,31 @@ with 4 fF. These are the numbers of the top's constraints, which sign-off
 reads, and they follow "Journal ports and registers", section Port
 budgets.
 
-======================================  =====  =======  ===========  ============
-Ports                                   Mode   Clock    Input delay  Output delay
-======================================  =====  =======  ===========  ============
-``in_*``, ``in_tready``                 func   clk      530 ps       530 ps
-``dr_ready``, ``dr_*``                  func   clk      470 ps       470 ps
-``rq_*``                                func   clk      590 ps
-``rs_*``                                func   clk                   590 ps
+The block has two speed grades on one layout: 850 MHz (``clk`` 1.176 ns)
+and 1 GHz (``clk`` 1.000 ns). The 1 GHz budgets keep the 850 MHz shares
+of the period. Input and output delays are the same where one figure is
+given.
+
+======================================  =====  =======  ===========  ===========
+Ports                                   Mode   Clock    850 MHz      1 GHz
+======================================  =====  =======  ===========  ===========
+``in_*``, ``in_tready``                 func   clk      530 ps       450 ps
+``dr_ready``, ``dr_*``                  func   clk      470 ps       400 ps
+``rq_*`` (inputs)                       func   clk      590 ps       500 ps
+``rs_*`` (outputs)                      func   clk      590 ps       500 ps
 ``reg_*``                               any    clk_reg  4 ns         4 ns
-``scan_in[62:0]``, ``scan_out[62:0]``   func   clk      470 ps       470 ps
+``scan_in[62:0]``, ``scan_out[62:0]``   func   clk      470 ps       400 ps
 ``scan_in[62:0]``, ``scan_out[62:0]``   shift  clk      4 ns         4 ns
 ``scan_in[63]``, ``scan_out[63]``       any    clk_reg  4 ns         4 ns
-``rst_n``, ``rst_reg_n``                any    async    bound        none
+``rst_n``, ``rst_reg_n``                any    async    bound        bound
 ``scan_en``                             any    static   none         none
-======================================  =====  =======  ===========  ============
+======================================  =====  =======  ===========  ===========
 
 The reset pins carry no budget. Their path to the first synchronizer
-stage is bounded to 1,176 ps instead (section Resets). The scan budgets
-are 40% of the period of the chain's clock.
+stage is bounded to one core period instead, 1,176 ps or 1,000 ps
+(section Resets). The scan budgets are 40% of the period of the chain's
+clock. The constraints take the grade from the variable ``GRADE``
+(``850mhz`` or ``1ghz``) and stop when it is unset.
 
 In mode ``func`` the constraints hold ``scan_en`` at 0, and in ``shift`` at
 1. The worst setup slack of the routed top is +36.6 ps in ``func`` and
@@ -216,14 +223,15 @@ journal: specification", section Resets.
 =============  ========================================================  ==========================
 Reset          Minimum low time                                          Clears
 =============  ========================================================  ==========================
-``rst_n``      48 ``clk`` cycles (56 ns) and 4 ``clk_reg`` cycles        the core, banks included
-               (40 ns), whichever is longer
+``rst_n``      48 ``clk`` cycles (56 ns, or 48 ns at 1 GHz) and 4          the core, banks included
+               ``clk_reg`` cycles (40 ns), whichever is longer
 ``rst_reg_n``  4 ``clk_reg`` cycles (40 ns)                              the register front end
 =============  ========================================================  ==========================
 
 In shift mode ``clk`` runs at 10 ns, so 48 ``clk`` cycles are 480 ns there.
 The path from each reset pin to its first synchronizer stage is bounded to
-1,176 ps without clock latency and has no hold check. The Liberty models
+one core period (1,176 ps, or 1,000 ps in the 1 GHz grade) without clock
+latency and has no hold check. The Liberty models
 cannot hold such a bound, so their arcs on ``rst_n`` and ``rst_reg_n``
 differ from the routed timing (section Views). The chip must time the two
 reset pins with the bound of the constraints, not with the model's arc.
@@ -269,7 +277,8 @@ LEF abstract                     one                        ``journal.lef``
 Liberty timing model             SS, TT, FF; func, shift    ``journal_SS_func.lib`` and the like
 Verilog netlist, all ports       one                        ``journal.v``
 parasitics                       SS, TT, FF                 ``journal_SS.spef``, ``_TT``, ``_FF``
-constraints                      func, shift                ``journal_func.sdc``, ``journal_shift.sdc``
+constraints                      each grade; func, shift    ``journal_850mhz_func.sdc``, ``journal_1ghz_shift.sdc``
+                                                            and the like
 pin order                        one                        ``journal_pins.csv``
 rules reports                    bank and top               ``rules_bank.rpt``, ``rules_top.rpt``
 ===============================  =========================  ==========================================
@@ -279,6 +288,13 @@ Notes on the views:
 * The two modes give the same arcs to within 0.01 ps, because the case
   analysis on ``scan_en`` removes no check of the scan flops. Both models
   are handed over.
+* One set of models serves both grades. A model holds the layout's arcs,
+  which no grade changes: the SS func model written in each grade from
+  the same database is the same file but for its name (R23). The
+  constraints differ by grade, and the Liberty checks judge the models in
+  each grade. Time the 850 MHz grade with ``journal_850mhz_*.sdc`` and the
+  1 GHz grade with ``journal_1ghz_*.sdc``; the bank views likewise serve
+  both (the bank's slow view written in each grade is the same file).
 * The kit gives one set of extraction rules, so the three SPEF files are
   one extraction and the corners differ by their cell libraries alone.
 * The SRAMs have typical views only, with a 10% derate each way. Timing

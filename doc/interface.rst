@@ -145,20 +145,25 @@ Port budgets
 
 The budgets are the external share of the cycle. Minimum input and output
 delays are 0. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with
-4 fF.
+4 fF. The block comes in two speed grades of one layout: 850 MHz
+(``clk`` 1.176 ns), the specification's, and 1 GHz (``clk`` 1.000 ns). The
+core budgets of the 1 GHz grade keep the shares of the period that the
+850 MHz budgets take (45% ingress, 40% drain, 50% query and answer), since
+the SAS and NVMe neighbours run on the same clock. ``clk_reg`` and scan
+shift run at 100 MHz in both grades.
 
-======================================  =====  =======  ===========  ============
-Ports                                   Mode   Clock    Input delay  Output delay
-======================================  =====  =======  ===========  ============
-``in_*`` inputs, ``in_tready``          func   clk      530 ps       530 ps
-``dr_ready``, ``dr_*`` outputs          func   clk      470 ps       470 ps
-``rq_*``                                func   clk      590 ps
-``rs_*``                                func   clk                   590 ps
-``reg_*``                               func   clk_reg  4 ns         4 ns
-``scan_in``, ``scan_out``               shift  chain    4 ns         4 ns
-``rst_n``, ``rst_reg_n``                any    async    none         
-``scan_en``                             any    static   none         
-======================================  =====  =======  ===========  ============
+======================================  =====  =======  ===================  ===================
+Ports                                   Mode   Clock    850 MHz: in / out    1 GHz: in / out
+======================================  =====  =======  ===================  ===================
+``in_*`` inputs, ``in_tready``          func   clk      530 / 530 ps         450 / 450 ps
+``dr_ready``, ``dr_*`` outputs          func   clk      470 / 470 ps         400 / 400 ps
+``rq_*``                                func   clk      590 ps               500 ps
+``rs_*``                                func   clk      590 ps (out)         500 ps (out)
+``reg_*``                               func   clk_reg  4 / 4 ns             4 / 4 ns
+``scan_in``, ``scan_out``               shift  chain    4 / 4 ns             4 / 4 ns
+``rst_n``, ``rst_reg_n``                any    async    none                 none
+``scan_en``                             any    static   none                 none
+======================================  =====  =======  ===================  ===================
 
 ``rst_n`` and ``rst_reg_n`` reach only the first flop of their reset
 synchronizer, and ``scan_en`` is held constant in each mode, so none of the
@@ -450,6 +455,12 @@ Number     Name                Access        Reset       Fields
 * ``ID[7:0]`` holds the layout revision of the block, 0x01 at the base
   layout. A metal-only revision sets the next value by moving the tie
   connections of the bits that change. ``ID[31:8]`` never changes.
+* The base layouts of release 1.1 and release 2.0 both read 0x4A4E4C01:
+  their registers and behaviour are equal, and 2.0 adds the 1 GHz grade on
+  a new layout. Software cannot tell the two bases apart and needs not. The
+  masks tell them apart: each release record gives the digests of its
+  DEF and GDS, and a metal-only revision states the base it starts from,
+  whose digests its ECO stage checks before it changes anything.
 * The counters are 32 bits wide and wrap.
 * ``STATUS`` is a snapshot at the core cycle of the read.
 * ``ERROR_INJECT`` inverts bit 0 of the stored CRC of exactly one sector

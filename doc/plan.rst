@@ -409,7 +409,9 @@ Clocks and crossings
 Clock          func          shift       Drives
 =============  ============  ==========  ================================================
 ``clk``        1.176 ns      10 ns       everything except the register front end, banks
-                                         included
+               (850 MHz),                included
+               1.000 ns
+               (1 GHz)
 ``clk_reg``    10 ns         10 ns       the register front end
 =============  ============  ==========  ================================================
 
@@ -437,6 +439,50 @@ at least one source cycle before it can be seen. They take a datapath-only
 maximum delay of 5 ns instead of a false path, so that a long route is
 still caught.
 
+
+Speed grades
+------------
+
+One routed layout of each level serves two grades, so the chip team takes
+one hard macro. The 850 MHz grade is the requirements' and keeps their
+figures. The 1 GHz grade is the next grade of the product, and this table
+derives its figures from them:
+
+=========================================  ==============  ==============
+Figure                                     850 MHz         1 GHz
+=========================================  ==============  ==============
+``clk`` period                             1.176 ns        1.000 ns
+uncertainty, setup and hold                35 ps, 8 ps     35 ps, 8 ps
+``in_*``, both ways (45% of the period)    530 ps          450 ps
+``rq_*`` in (50%)                          590 ps          500 ps
+``dr_*``, both ways (40%)                  470 ps          400 ps
+``rs_*`` out (50%)                         590 ps          500 ps
+``reg_*`` on ``clk_reg`` (100 MHz)         4 ns            4 ns
+scan shift                                 100 MHz         100 MHz
+insertion from ``clk``, flat               at most 600 ps  at most 600 ps
+port registers within the mean (5%)        58.8 ps         50 ps
+SLVT share, each level                     at most 32%     at most 32%
+macro power, 256x128 and 256x64            4.0, 2.5 mW     4.71, 2.95 mW
+static drop, top and bank                  2.0%, 0.5%      2.2%, 0.3%
+cell ceilings, top and bank                34,000, 48,000  34,000, 48,000
+ingress and drain rate                     at least 99.5%  at least 99.5%
+die area goals                             74,650,         74,650,
+                                           12,411 um2      12,411 um2
+=========================================  ==============  ==============
+
+* The port budgets keep the shares of the period that the 850 MHz budgets
+  take, because the SAS and NVMe neighbours run on the same clock.
+* The SRAMs are accessed at a fixed rate per cycle, so their assumed power
+  scales with the clock: 4.0 mW x 1000/850 = 4.71 mW, and 2.5 mW gives
+  2.95 mW.
+* The drop stays 2.5% per rail in all. At 850 MHz the bank uses 0.160%
+  and the top 1.76% (release 1.1); scaled by the clock that is about 0.19%
+  and 2.07%, so the 1 GHz grade splits the budget 2.2% for the top and 0.3%
+  for the bank. The same grid must meet both splits.
+* Each level has one set of constraints for both grades, which names the
+  grade in ``GRADE`` (``850mhz`` or ``1ghz``) and stops without it. Each
+  grade has sign-off configurations of its own, which judge the same DEF
+  and GDS.
 
 Resets
 ------

@@ -85,14 +85,15 @@ eco_rules = $(MAKE) --no-print-directory check-rules-$(1) $(if $(filter bank,$(1
 	status=$$?; cp build/checks/rules_$(1).rpt $(3)/rules.rpt; tail -1 $(3)/rules.rpt; exit $$status
 
 # DESIGN COPIES
-# $(call rehearsal_copy,DIR,PATCHES) copies the RTL, the bench and both design files under
-# DIR, applies the patches and points the design files at the copy.
+# $(call rehearsal_copy,DIR,PATCHES) copies the RTL, the bench and the design files of both levels
+# and grades under DIR, applies the patches and points the design files at the copy.
 rehearsal_copy = rm -rf $(1)/rtl $(1)/tb $(1)/designs && \
 	mkdir -p $(1)/designs && cp -r rtl tb $(1)/ && \
 	for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done && \
 	sed -e 's|"rtl/|"$(1)/rtl/|g' -e 's|"tb/|"$(1)/tb/|g' design.json > $(1)/design.json && \
-	sed -e 's|"rtl/|"$(1)/rtl/|g' -e 's|"tb/|"$(1)/tb/|g' designs/journal_bank.json \
-		> $(1)/designs/journal_bank.json
+	for design in journal_bank journal_1ghz journal_bank_1ghz; do \
+		sed -e 's|"rtl/|"$(1)/rtl/|g' -e 's|"tb/|"$(1)/tb/|g' designs/$$design.json > $(1)/designs/$$design.json || exit 1; \
+	done
 
 # $(call rehearsal_synth,DIR,LEVEL) synthesizes the copy as the level's own synthesis does.
 rehearsal_synth = rm -rf $(1)/synth_$(2) && mkdir -p $(1)/synth_$(2) && \
@@ -122,9 +123,12 @@ rehearsal-bank-eco: $(BANK)/6_final.def $(BANK)/6_final.gds $(TOP)/6_final.def $
 	$(call eco_top_report,$(REHEARSAL_BANK)/journal,$(TOP)/6_final.odb,$(TOP)/6_final.def,$(REHEARSAL_BANK)/journal_bank/views)
 	$(call eco_rules,top,$(TOP)/6_final.odb,$(REHEARSAL_BANK)/journal)
 
+# Each rehearsal is signed off in both grades; the bank's runs come before the top's, which read them.
 rehearsal-bank: rehearsal-bank-eco
 	$(SIGNOFF) run signoff/rehearsal_bank.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/rehearsal_bank_1ghz.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/rehearsal_bank_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/rehearsal_bank_top_1ghz.toml -j $(SIGNOFF_CORES)
 
 # The bank-level bench of the bank rehearsal passes on the patched RTL, and fails on the base RTL
 # at the cycle that the change moves.
@@ -161,6 +165,7 @@ rehearsal-revision-eco: $(BANK)/6_final.def $(BANK)/6_final.gds $(TOP)/6_final.d
 
 rehearsal-revision: rehearsal-revision-eco
 	$(SIGNOFF) run signoff/rehearsal_revision.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/rehearsal_revision_1ghz.toml -j $(SIGNOFF_CORES)
 
 # The bank's ECO stage against digests that differ from the base: this target passes only if the
 # stage refuses before it writes anything.

@@ -1,5 +1,13 @@
 include tools/tools.mk
 
+# SPEED GRADES
+# The constraints stop unless GRADE names a grade. One layout a level serves both grades: it is
+# built at LAYOUT_GRADE, the faster one, and signed off at each of GRADES. A step that times
+# another grade names it on its own command line.
+GRADES = 850mhz 1ghz
+LAYOUT_GRADE = 1ghz
+export GRADE = $(LAYOUT_GRADE)
+
 KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PRODUCT_PLATFORM = build/platform/asap7_product
 STAMP = sh flow/stamp.sh
@@ -39,7 +47,7 @@ $(1)_NETLIST = build/$(1)/synth/$(1).v
 $(1)_STAGES = 2_floorplan 3_3_place_gp 3_place
 
 build/$(1)/synth.stamp: FORCE
-	@$$(STAMP) $$@ $(2) constraints/$(1).sdc tools/synth.tcl tools/tools.mk -- $(3) $(4) $$(SYNTH_AIM) $$($(1)_SYNTH_DONT_USE)
+	@$$(STAMP) $$@ $(2) constraints/$(1).sdc tools/synth.tcl tools/tools.mk -- $(3) $(4) $$(SYNTH_AIM) $$($(1)_SYNTH_DONT_USE) $$(LAYOUT_GRADE)
 
 $$($(1)_NETLIST): build/$(1)/synth.stamp | $$(PRODUCT_PLATFORM)/config.mk
 	rm -rf build/$(1)/synth
@@ -49,7 +57,7 @@ $$($(1)_NETLIST): build/$(1)/synth.stamp | $$(PRODUCT_PLATFORM)/config.mk
 
 build/$(1)/place.stamp: $$($(1)_NETLIST) $(5) FORCE
 	@$$(STAMP) $$@ $$($(1)_NETLIST) $(5) constraints/$(1).sdc $$(filter-out %/backend.mk,$$(wildcard flow/$(1)/*)) $$(FLOW_HOOKS) \
-		-- $$(FLOW_DONT_USE) $$(TOOL_THREADS)
+		-- $$(FLOW_DONT_USE) $$(TOOL_THREADS) $$(LAYOUT_GRADE)
 
 build/$(1)/3_place.odb: build/$(1)/place.stamp $$(PRODUCT_PLATFORM)/config.mk
 	rm -rf build/$(1)/orfs $$(addprefix build/$(1)/,$$(addsuffix .odb,$$($(1)_STAGES)) $$(addsuffix .def,$$($(1)_STAGES)))
@@ -149,7 +157,7 @@ bank_stage = $(bank_backend) $(2) > $(BANK)/$(1).log 2>&1 || { grep -E "Error|ER
 
 # clock tree
 $(BANK)/cts.stamp: $(BANK)/3_place.odb FORCE
-	@$(STAMP) $@ $(BANK)/3_place.odb $(BANK_BACKEND) flow/clock_tree.tcl -- $(TOOL_THREADS)
+	@$(STAMP) $@ $(BANK)/3_place.odb $(BANK_BACKEND) flow/clock_tree.tcl constraints/journal_bank.sdc -- $(TOOL_THREADS) $(LAYOUT_GRADE)
 
 $(BANK)/4_cts.odb: $(BANK)/cts.stamp
 	rm -f $(BANK)/4_cts.*
@@ -189,7 +197,7 @@ BANK_ECO_SCRIPTS = flow/route_eco.tcl tools/eco_hold.tcl flow/open_corners.tcl f
 
 $(BANK)/eco.stamp: $(BANK)/5_route.odb FORCE
 	@$(STAMP) $@ $(BANK)/5_route.odb $(BANK_BACKEND) constraints/journal_bank.sdc $(BANK_ECO_SCRIPTS) \
-		-- $(FLOW_DONT_USE) $(TOOL_THREADS)
+		-- $(FLOW_DONT_USE) $(TOOL_THREADS) $(LAYOUT_GRADE)
 
 $(BANK)/5_4_eco.odb: $(BANK)/eco.stamp
 	rm -f $(BANK)/5_4_eco.*

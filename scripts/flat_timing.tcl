@@ -56,7 +56,7 @@ foreach mode {func shift} {
         }
     }
 }
-puts "flat timing: journal with journal_bank under [join $flat_banks {, }]"
+puts "flat timing: journal with journal_bank under [join $flat_banks {, }], grade $::env(GRADE)"
 puts "parasitics: [join $parasitics]; $clocks"
 puts [join $rows \n]
 puts "paths: $flat_check_dir/flat_timing_MODE_CORNER.rpt (ps)"

@@ -5,3 +5,46 @@ design = "designs/journal_bank.json"
 synth = "build/journal_bank/synth/journal_bank.v"
 def = "build/journal_bank/6_final.def"
 gds = "build/journal_bank/6_final.gds"
+
+# PORT BUDGETS
+# Bank pins run flop to flop across the boundary: 65% of the core period is left to the top, 35%
+# to the bank, and scan ports take 40%, as the constraints derive them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.764]
+output_ns = [0.0, 0.764]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# MODES
+# The constraints time the grade that GRADE names, and stop without it.
+[[mode]]
+name = "func"
+sdc = ["constraints/journal_bank.sdc"]
+vars = { GRADE = "850mhz" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/journal_bank.sdc"]
+vars = { GRADE = "850mhz" }

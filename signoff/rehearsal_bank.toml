@@ -17,3 +17,46 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 top = "eco_bank_ready_tb"
 files = ["tests/cases/eco_bank_ready_tb.sv"]
 plusargs = ["+test=ready"]
+
+# PORT BUDGETS
+# Bank pins run flop to flop across the boundary: 65% of the core period is left to the top, 35%
+# to the bank, and scan ports take 40%, as the constraints derive them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.764]
+output_ns = [0.0, 0.764]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# MODES
+# The constraints time the grade that GRADE names, and stop without it.
+[[mode]]
+name = "func"
+sdc = ["constraints/journal_bank.sdc"]
+vars = { GRADE = "850mhz" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/journal_bank.sdc"]
+vars = { GRADE = "850mhz" }
