@@ -319,6 +319,26 @@ signoff-top: $(GRADES:%=signoff-top-%)
 signoff:
 	scripts/run_steps.sh $(GRADES:%=signoff-bank-%) $(GRADES:%=signoff-top-%) checks handoff rehearsal-revision rehearsal-bank
 
+# BANK PIN SIDES
+# Each side of every bank pin on the final layouts, in both grades, against the shares of the bank's
+# constraints (the specification, Bank port budgets): the top's side on the routed top, the bank's
+# on the routed bank. A report, not a check.
+BANK_PIN_SHARES = BANK_TOP_SHARE=0.65 BANK_CONTROL_SHARE=0.78 BANK_CONTROL_PINS="cr_valid cr_slot rd_ready rt_valid rt_stream rt_last"
+.PHONY: bank-pin-sides
+bank-pin-sides:
+	mkdir -p build/checks
+	for grade in $(GRADES); do \
+		GRADE=$$grade $(BANK_PIN_SHARES) STAGE_DB=$(TOP_DB) STAGE_SDC=constraints/journal.sdc STAGE_CORNERS=slow \
+			STAGE_LIBS="$(SRAM_LIBS) build/journal_bank/views/journal_bank_slow.lib" STAGE_SPEF=$(TOP_DB:.odb=.spef) \
+			PLATFORM_DIR=$(PRODUCT_PLATFORM) SIGNOFF_MODE=func $(PNR_BATCH) scripts/bank_pin_sides.tcl \
+			> build/checks/bank_pins_top_$$grade.log 2>&1 || exit 1; \
+		GRADE=$$grade PIN_SIDE=bank $(BANK_PIN_SHARES) STAGE_DB=$(BANK_DB) STAGE_SDC=constraints/journal_bank.sdc \
+			STAGE_CORNERS=slow STAGE_LIBS="$(BANK_SRAM_LIB)" STAGE_SPEF=$(BANK_DB:.odb=.spef) \
+			PLATFORM_DIR=$(PRODUCT_PLATFORM) SIGNOFF_MODE=func $(PNR_BATCH) scripts/bank_pin_sides.tcl \
+			> build/checks/bank_pins_bank_$$grade.log 2>&1 || exit 1; \
+		sed -n '/^bank pins/,$$p' build/checks/bank_pins_top_$$grade.log build/checks/bank_pins_bank_$$grade.log; \
+	done
+
 # WORST PATHS
 # The five worst setup and hold paths of each level, read from the sign-off runs' timing reports.
 .PHONY: worst-paths

@@ -53,17 +53,24 @@ if {!$timing_view} {
 
 # PORT BUDGETS
 # Every bank pin runs flop to flop across the boundary. The top keeps 65% of the period for its
-# flop, the column wiring and the return muxes, the bank 35% for its own side of the pin.
+# flop, the column wiring and the return muxes, the bank 35% for its own side of the pin. The
+# bank's control outputs, each a flop beside its pin, fan out across the top to the drain, serve
+# and commit logic: there the top keeps 78% and the bank 22% (the specification, Bank port budgets).
 set outside [expr {round(0.65 * $clk_period)}]
+set control_outside [expr {round(0.78 * $clk_period)}]
 set core [at_mean_arrival clk]
 
 set bank_inputs [get_ports {rst_n wr_valid wr_slot[*] wr_beat[*] wr_data[*] rd_valid rd_stream rd_slot[*] rd_credit}]
 set_input_delay {*}$core -max $outside $bank_inputs
 set_input_delay {*}$core -min 0 $bank_inputs
 
-set bank_outputs [get_ports {cr_valid cr_slot[*] cr_crc[*] rd_ready[*] rt_valid rt_stream rt_last rt_data[*] rt_crc[*]}]
+set bank_outputs [get_ports {cr_crc[*] rt_data[*] rt_crc[*]}]
 set_output_delay {*}$core -max $outside $bank_outputs
 set_output_delay {*}$core -min 0 $bank_outputs
+
+set control_outputs [get_ports {cr_valid cr_slot[*] rd_ready[*] rt_valid rt_stream rt_last}]
+set_output_delay {*}$core -max $control_outside $control_outputs
+set_output_delay {*}$core -min 0 $control_outputs
 
 # scan
 set scan_budget [expr {round(0.4 * $clk_period)}]

@@ -484,6 +484,41 @@ die area goals                             74,650,         74,650,
   grade has sign-off configurations of its own, which judge the same DEF
   and GDS.
 
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+Every bank pin runs flop to flop across the bank's edge, and its budget
+splits the period between the top and the bank, counted from the mean
+clock arrival at the registers. The split is a share of the period, the
+same in both grades:
+
+================================================  ==========  ===========
+Bank pins                                         Top's side  Bank's side
+================================================  ==========  ===========
+inputs, and ``cr_crc``, ``rt_data``, ``rt_crc``   65%         35%
+``cr_valid``, ``cr_slot``, ``rd_ready``,          78%         22%
+``rt_valid``, ``rt_stream``, ``rt_last``
+================================================  ==========  ===========
+
+The bank's scan ports take 40% of the period each way in func.
+
+The shares were derived again from the routed top at 1 GHz (run R22, at
+SS, each side's worst pin of a group, setup uncertainty included on the
+top's side). The top's side of the control outputs, which fan out from one
+flop beside the pin across the top to the drain, serve and commit logic,
+reached 76.0% (``rt_stream``), 74.7% (``rt_valid``), 74.0% (``rt_last``),
+70.6% (``cr_valid``), 68.9% (``cr_slot``) and 65.3% (``rd_ready``), over the
+65% of the earlier even split; at 850 MHz (release 1.1) ``rt_valid`` already
+took 70.1%. The bank's side of those pins, its clock-to-output and the wire
+to the pin, took at most 17.0% (``cr_slot``), and 20.5% with the setup
+uncertainty. Every other pin stayed within the even split: the top's side
+reached 63.6% (``wr_data``), and the bank's side 27.4% (``wr_valid``, an
+input, uncertainty included) and 27.6% (``rt_data``, an output, with the
+uncertainty). So the control outputs leave the top 78% and the bank 22%,
+and the rest keep 65% and 35%. ``make bank-pin-sides`` measures both sides
+of a built layout in both grades against these shares.
+
+
 Resets
 ------
 

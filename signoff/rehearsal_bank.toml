@@ -20,7 +20,8 @@ plusargs = ["+test=ready"]
 
 # PORT BUDGETS
 # Bank pins run flop to flop across the boundary: 65% of the core period is left to the top, 35%
-# to the bank, and scan ports take 40%, as the constraints derive them.
+# to the bank (78% and 22% on the control outputs), and scan ports take 40%, as the constraints
+# derive them.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -40,6 +41,37 @@ input_ns = [0.0, 0.764]
 output_ns = [0.0, 0.764]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The bank's control outputs leave the top 78% of the core period, as the constraints derive it.
+[[timing.port]]
+name = "cr_valid"
+modes = ["func"]
+output_ns = [0.0, 0.917]
+
+[[timing.port]]
+name = "cr_slot*"
+modes = ["func"]
+output_ns = [0.0, 0.917]
+
+[[timing.port]]
+name = "rd_ready*"
+modes = ["func"]
+output_ns = [0.0, 0.917]
+
+[[timing.port]]
+name = "rt_valid"
+modes = ["func"]
+output_ns = [0.0, 0.917]
+
+[[timing.port]]
+name = "rt_stream"
+modes = ["func"]
+output_ns = [0.0, 0.917]
+
+[[timing.port]]
+name = "rt_last"
+modes = ["func"]
+output_ns = [0.0, 0.917]
 
 [[timing.port]]
 name = "*"
