@@ -336,7 +336,7 @@ bank-pin-sides:
 			STAGE_CORNERS=slow STAGE_LIBS="$(BANK_SRAM_LIB)" STAGE_SPEF=$(BANK_DB:.odb=.spef) \
 			PLATFORM_DIR=$(PRODUCT_PLATFORM) SIGNOFF_MODE=func $(PNR_BATCH) scripts/bank_pin_sides.tcl \
 			> build/checks/bank_pins_bank_$$grade.log 2>&1 || exit 1; \
-		sed -n '/^bank pins/,$$p' build/checks/bank_pins_top_$$grade.log build/checks/bank_pins_bank_$$grade.log; \
+		for side in top bank; do sed -n '/^bank pins/,$$p' build/checks/bank_pins_$${side}_$$grade.log; done; \
 	done
 
 # WORST PATHS
