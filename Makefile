@@ -340,10 +340,12 @@ bank-pin-sides:
 	done
 
 # WORST PATHS
-# The five worst setup and hold paths of each level, read from the sign-off runs' timing reports.
+# The five worst setup and hold paths of each level in each grade, read from the sign-off runs'
+# timing reports.
 .PHONY: worst-paths
 worst-paths:
-	python3 scripts/worst_paths.py build/signoff/journal_bank build/signoff/journal
+	python3 scripts/worst_paths.py build/signoff/journal_bank build/signoff/journal_bank_1ghz \
+		build/signoff/journal build/signoff/journal_1ghz
 
 # Scan shift through every chain of the top, with the routed bank netlist under each copy.
 check-scan-top:

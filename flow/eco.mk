@@ -124,11 +124,13 @@ rehearsal-bank-eco: $(BANK)/6_final.def $(BANK)/6_final.gds $(TOP)/6_final.def $
 	$(call eco_rules,top,$(TOP)/6_final.odb,$(REHEARSAL_BANK)/journal)
 
 # Each rehearsal is signed off in both grades; the bank's runs come before the top's, which read them.
+# Every run goes ahead when one fails, and the target fails at the end.
+rehearsal_signoff = failed=0; for config in $(1); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
+	done; exit $$failed
+
 rehearsal-bank: rehearsal-bank-eco
-	$(SIGNOFF) run signoff/rehearsal_bank.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/rehearsal_bank_1ghz.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/rehearsal_bank_top.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/rehearsal_bank_top_1ghz.toml -j $(SIGNOFF_CORES)
+	$(call rehearsal_signoff,rehearsal_bank rehearsal_bank_1ghz rehearsal_bank_top rehearsal_bank_top_1ghz)
 
 # The bank-level bench of the bank rehearsal passes on the patched RTL, and fails on the base RTL
 # at the cycle that the change moves.
@@ -164,8 +166,7 @@ rehearsal-revision-eco: $(BANK)/6_final.def $(BANK)/6_final.gds $(TOP)/6_final.d
 	$(call eco_rules,top,$(REHEARSAL_REVISION)/journal/6_eco.odb,$(REHEARSAL_REVISION)/journal)
 
 rehearsal-revision: rehearsal-revision-eco
-	$(SIGNOFF) run signoff/rehearsal_revision.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/rehearsal_revision_1ghz.toml -j $(SIGNOFF_CORES)
+	$(call rehearsal_signoff,rehearsal_revision rehearsal_revision_1ghz)
 
 # The bank's ECO stage against digests that differ from the base: this target passes only if the
 # stage refuses before it writes anything.
