@@ -6,19 +6,39 @@ journal,bench_drain_rate_pct,100
 journal,bench_ingress_rate_pct,100
 journal,bench_serve_hold_max_cycles,762
 journal,bench_stall_rate_pct,10.95
-journal,cell_area_um2,7990.74
+journal,cell_area_um2,8027.54
 journal,core_area_um2,74276.4
 journal,die_area_um2,74649.6
 journal,excepted_endpoints,228
 journal,exceptions,7
-journal,hold_slack_ns,0.006134
+journal,hold_slack_ns,0.009483
 journal,max_delays_ns,1.176
 journal,period_ns,1.176
-journal,power_mw,149.811
-journal,setup_slack_ns,0.036552
-journal,synth_cells,37881
+journal,power_mw,150.136
+journal,setup_slack_ns,0.109501
+journal,synth_cells,37916
 journal,timed_endpoints,46670
-journal,wire_length_um,652632
+journal,wire_length_um,646895
+journal_1ghz,bench_commit_latency_max_cycles,7
+journal_1ghz,bench_drain_latency_max_cycles,19
+journal_1ghz,bench_drain_latency_mean_cycles,19
+journal_1ghz,bench_drain_rate_pct,100
+journal_1ghz,bench_ingress_rate_pct,100
+journal_1ghz,bench_serve_hold_max_cycles,762
+journal_1ghz,bench_stall_rate_pct,9.86
+journal_1ghz,cell_area_um2,8027.54
+journal_1ghz,core_area_um2,74276.4
+journal_1ghz,die_area_um2,74649.6
+journal_1ghz,excepted_endpoints,228
+journal_1ghz,exceptions,7
+journal_1ghz,hold_slack_ns,0.009483
+journal_1ghz,max_delays_ns,1
+journal_1ghz,period_ns,1
+journal_1ghz,power_mw,176.818
+journal_1ghz,setup_slack_ns,0.023501
+journal_1ghz,synth_cells,37916
+journal_1ghz,timed_endpoints,46670
+journal_1ghz,wire_length_um,646895
 journal_bank,bench_commit_latency_max_cycles,6
 journal_bank,bench_drain_latency_max_cycles,19
 journal_bank,bench_drain_latency_mean_cycles,19
@@ -26,18 +46,37 @@ journal_bank,bench_drain_rate_pct,100
 journal_bank,bench_ingress_rate_pct,100
 journal_bank,bench_serve_hold_max_cycles,762
 journal_bank,bench_stall_rate_pct,10.95
-journal_bank,cell_area_um2,1593.36
+journal_bank,cell_area_um2,1616.98
 journal_bank,core_area_um2,12410.3
 journal_bank,die_area_um2,12410.3
 journal_bank,excepted_endpoints,0
 journal_bank,exceptions,1
-journal_bank,hold_slack_ns,0.01014
+journal_bank,hold_slack_ns,0.010067
 journal_bank,period_ns,1.176
-journal_bank,power_mw,29.9644
-journal_bank,setup_slack_ns,0.108652
-journal_bank,synth_cells,7068
+journal_bank,power_mw,29.8963
+journal_bank,setup_slack_ns,0.104981
+journal_bank,synth_cells,7314
 journal_bank,timed_endpoints,9178
-journal_bank,wire_length_um,136116
+journal_bank,wire_length_um,134285
+journal_bank_1ghz,bench_commit_latency_max_cycles,7
+journal_bank_1ghz,bench_drain_latency_max_cycles,19
+journal_bank_1ghz,bench_drain_latency_mean_cycles,19
+journal_bank_1ghz,bench_drain_rate_pct,100
+journal_bank_1ghz,bench_ingress_rate_pct,100
+journal_bank_1ghz,bench_serve_hold_max_cycles,762
+journal_bank_1ghz,bench_stall_rate_pct,9.86
+journal_bank_1ghz,cell_area_um2,1616.98
+journal_bank_1ghz,core_area_um2,12410.3
+journal_bank_1ghz,die_area_um2,12410.3
+journal_bank_1ghz,excepted_endpoints,0
+journal_bank_1ghz,exceptions,1
+journal_bank_1ghz,hold_slack_ns,0.010067
+journal_bank_1ghz,period_ns,1
+journal_bank_1ghz,power_mw,35.2392
+journal_bank_1ghz,setup_slack_ns,0.053117
+journal_bank_1ghz,synth_cells,7314
+journal_bank_1ghz,timed_endpoints,9178
+journal_bank_1ghz,wire_length_um,134285
 rehearsal_bank,bench_commit_latency_max_cycles,6
 rehearsal_bank,bench_drain_latency_max_cycles,19
 rehearsal_bank,bench_drain_latency_mean_cycles,19
@@ -45,18 +84,37 @@ rehearsal_bank,bench_drain_rate_pct,100
 rehearsal_bank,bench_ingress_rate_pct,100
 rehearsal_bank,bench_serve_hold_max_cycles,762
 rehearsal_bank,bench_stall_rate_pct,10.95
-rehearsal_bank,cell_area_um2,1593.36
+rehearsal_bank,cell_area_um2,1616.98
 rehearsal_bank,core_area_um2,12410.3
 rehearsal_bank,die_area_um2,12410.3
 rehearsal_bank,excepted_endpoints,0
 rehearsal_bank,exceptions,1
-rehearsal_bank,hold_slack_ns,0.01014
+rehearsal_bank,hold_slack_ns,0.010067
 rehearsal_bank,period_ns,1.176
-rehearsal_bank,power_mw,29.9646
-rehearsal_bank,setup_slack_ns,0.108378
-rehearsal_bank,synth_cells,7025
+rehearsal_bank,power_mw,29.8964
+rehearsal_bank,setup_slack_ns,0.104904
+rehearsal_bank,synth_cells,7374
 rehearsal_bank,timed_endpoints,9180
-rehearsal_bank,wire_length_um,136207
+rehearsal_bank,wire_length_um,134382
+rehearsal_bank_1ghz,bench_commit_latency_max_cycles,7
+rehearsal_bank_1ghz,bench_drain_latency_max_cycles,19
+rehearsal_bank_1ghz,bench_drain_latency_mean_cycles,19
+rehearsal_bank_1ghz,bench_drain_rate_pct,100
+rehearsal_bank_1ghz,bench_ingress_rate_pct,100
+rehearsal_bank_1ghz,bench_serve_hold_max_cycles,762
+rehearsal_bank_1ghz,bench_stall_rate_pct,9.86
+rehearsal_bank_1ghz,cell_area_um2,1616.98
+rehearsal_bank_1ghz,core_area_um2,12410.3
+rehearsal_bank_1ghz,die_area_um2,12410.3
+rehearsal_bank_1ghz,excepted_endpoints,0
+rehearsal_bank_1ghz,exceptions,1
+rehearsal_bank_1ghz,hold_slack_ns,0.010067
+rehearsal_bank_1ghz,period_ns,1
+rehearsal_bank_1ghz,power_mw,35.2394
+rehearsal_bank_1ghz,setup_slack_ns,0.053057
+rehearsal_bank_1ghz,synth_cells,7374
+rehearsal_bank_1ghz,timed_endpoints,9180
+rehearsal_bank_1ghz,wire_length_um,134382
 rehearsal_bank_top,bench_commit_latency_max_cycles,6
 rehearsal_bank_top,bench_drain_latency_max_cycles,19
 rehearsal_bank_top,bench_drain_latency_mean_cycles,19
@@ -64,19 +122,39 @@ rehearsal_bank_top,bench_drain_rate_pct,100
 rehearsal_bank_top,bench_ingress_rate_pct,100
 rehearsal_bank_top,bench_serve_hold_max_cycles,762
 rehearsal_bank_top,bench_stall_rate_pct,10.95
-rehearsal_bank_top,cell_area_um2,7990.74
+rehearsal_bank_top,cell_area_um2,8027.54
 rehearsal_bank_top,core_area_um2,74276.4
 rehearsal_bank_top,die_area_um2,74649.6
 rehearsal_bank_top,excepted_endpoints,228
 rehearsal_bank_top,exceptions,7
-rehearsal_bank_top,hold_slack_ns,0.006134
+rehearsal_bank_top,hold_slack_ns,0.009483
 rehearsal_bank_top,max_delays_ns,1.176
 rehearsal_bank_top,period_ns,1.176
-rehearsal_bank_top,power_mw,149.812
-rehearsal_bank_top,setup_slack_ns,0.036552
-rehearsal_bank_top,synth_cells,37881
+rehearsal_bank_top,power_mw,150.137
+rehearsal_bank_top,setup_slack_ns,0.109501
+rehearsal_bank_top,synth_cells,37916
 rehearsal_bank_top,timed_endpoints,46670
-rehearsal_bank_top,wire_length_um,652632
+rehearsal_bank_top,wire_length_um,646895
+rehearsal_bank_top_1ghz,bench_commit_latency_max_cycles,7
+rehearsal_bank_top_1ghz,bench_drain_latency_max_cycles,19
+rehearsal_bank_top_1ghz,bench_drain_latency_mean_cycles,19
+rehearsal_bank_top_1ghz,bench_drain_rate_pct,100
+rehearsal_bank_top_1ghz,bench_ingress_rate_pct,100
+rehearsal_bank_top_1ghz,bench_serve_hold_max_cycles,762
+rehearsal_bank_top_1ghz,bench_stall_rate_pct,9.86
+rehearsal_bank_top_1ghz,cell_area_um2,8027.54
+rehearsal_bank_top_1ghz,core_area_um2,74276.4
+rehearsal_bank_top_1ghz,die_area_um2,74649.6
+rehearsal_bank_top_1ghz,excepted_endpoints,228
+rehearsal_bank_top_1ghz,exceptions,7
+rehearsal_bank_top_1ghz,hold_slack_ns,0.009483
+rehearsal_bank_top_1ghz,max_delays_ns,1
+rehearsal_bank_top_1ghz,period_ns,1
+rehearsal_bank_top_1ghz,power_mw,176.818
+rehearsal_bank_top_1ghz,setup_slack_ns,0.023501
+rehearsal_bank_top_1ghz,synth_cells,37916
+rehearsal_bank_top_1ghz,timed_endpoints,46670
+rehearsal_bank_top_1ghz,wire_length_um,646895
 rehearsal_revision,bench_commit_latency_max_cycles,6
 rehearsal_revision,bench_drain_latency_max_cycles,19
 rehearsal_revision,bench_drain_latency_mean_cycles,19
@@ -84,16 +162,36 @@ rehearsal_revision,bench_drain_rate_pct,100
 rehearsal_revision,bench_ingress_rate_pct,100
 rehearsal_revision,bench_serve_hold_max_cycles,762
 rehearsal_revision,bench_stall_rate_pct,10.95
-rehearsal_revision,cell_area_um2,7990.74
+rehearsal_revision,cell_area_um2,8027.54
 rehearsal_revision,core_area_um2,74276.4
 rehearsal_revision,die_area_um2,74649.6
 rehearsal_revision,excepted_endpoints,228
 rehearsal_revision,exceptions,7
-rehearsal_revision,hold_slack_ns,0.006134
+rehearsal_revision,hold_slack_ns,0.009483
 rehearsal_revision,max_delays_ns,1.176
 rehearsal_revision,period_ns,1.176
-rehearsal_revision,power_mw,149.811
-rehearsal_revision,setup_slack_ns,0.036552
-rehearsal_revision,synth_cells,37617
+rehearsal_revision,power_mw,150.136
+rehearsal_revision,setup_slack_ns,0.109501
+rehearsal_revision,synth_cells,38244
 rehearsal_revision,timed_endpoints,46670
-rehearsal_revision,wire_length_um,652633
+rehearsal_revision,wire_length_um,646896
+rehearsal_revision_1ghz,bench_commit_latency_max_cycles,7
+rehearsal_revision_1ghz,bench_drain_latency_max_cycles,19
+rehearsal_revision_1ghz,bench_drain_latency_mean_cycles,19
+rehearsal_revision_1ghz,bench_drain_rate_pct,100
+rehearsal_revision_1ghz,bench_ingress_rate_pct,100
+rehearsal_revision_1ghz,bench_serve_hold_max_cycles,762
+rehearsal_revision_1ghz,bench_stall_rate_pct,9.86
+rehearsal_revision_1ghz,cell_area_um2,8027.54
+rehearsal_revision_1ghz,core_area_um2,74276.4
+rehearsal_revision_1ghz,die_area_um2,74649.6
+rehearsal_revision_1ghz,excepted_endpoints,228
+rehearsal_revision_1ghz,exceptions,7
+rehearsal_revision_1ghz,hold_slack_ns,0.009483
+rehearsal_revision_1ghz,max_delays_ns,1
+rehearsal_revision_1ghz,period_ns,1
+rehearsal_revision_1ghz,power_mw,176.818
+rehearsal_revision_1ghz,setup_slack_ns,0.023501
+rehearsal_revision_1ghz,synth_cells,38244
+rehearsal_revision_1ghz,timed_endpoints,46670
+rehearsal_revision_1ghz,wire_length_um,646896

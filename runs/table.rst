@@ -35,9 +35,18 @@ R19  journal       release           0 (+11.9)   0         9.3        1         
 R20  journal       global route      0 (+29.0)   0         9.7        2         n/a    7,991       r20_release_1_1.rst
 R20  journal_bank  release           0 (+108.7)  0         10.1       n/a       0      1,593       r20_release_1_1.rst
 R20  journal       release           0 (+36.6)   0         6.1        2         0      7,991       r20_release_1_1.rst
+R22  journal_bank  global placement  -102.6      -327.1    13.9       n/a       n/a    1,490       r22_trial_1ghz.rst
+R22  journal_bank  placement         -8.1        -8.1      13.7       n/a       n/a    1,493       r22_trial_1ghz.rst
+R22  journal       global placement  -60.4       -60.4     5.9        n/a       n/a    7,395       r22_trial_1ghz.rst
+R22  journal       placement         0 (+17.9)   0         5.7        n/a       n/a    7,420       r22_trial_1ghz.rst
+R23  journal       global route      0 (+18.9)   0         10.0       4         n/a    n/a         r23_base_2_0.rst
+R23  journal_bank  sign-off          0 (+53.1)   0         10.1       n/a       0      1,617       r23_base_2_0.rst
+R23  journal       sign-off          0 (+23.5)   0         9.5        n/a       0      8,028       r23_base_2_0.rst
 ===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 
 The DRC count of a sign-off row is the sign-off deck's markers in rules that stock blocks do
 not break, and that of a layout row the router's own markers. Hold is at FF. From R11 on, the
 routed stage figures time the open extractor's SPEF and agree with sign-off's within 1 ps
-(R11); earlier layout rows of the top read setup 30 to 50 ps worse than sign-off.
+(R11); earlier layout rows of the top read setup 30 to 50 ps worse than sign-off. R22 and R23
+rows are at the 1 GHz grade (1.000 ns); all earlier rows are at 850 MHz (1.176 ns), and R23's
+sign-off at 850 MHz is in its record.
