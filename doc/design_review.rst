@@ -13,7 +13,8 @@ lie in logic whose change the journal can never produce or no port shows,
 as worked through below the table, so no bench run can kill them and the
 design stays as it is. S-7 is open as a miss of the bench. Findings E-1
 to E-5 come from the review of the plan for metal-only ECOs and are all
-serious.
+serious. Findings G-1 to G-5 come from the review of the plan for the
+1 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +334,50 @@ serious.
      - R17, where the top's ``levels`` passes on the changed bank; the
        base check of ``make rehearsal-bank-eco``; ``frozen`` of the bank
        rehearsal
+   * - G-1
+     - The 1 GHz grade's modes came from the shared common files, which had
+       no grade variable, so one grade's configuration read the other's
+       constraints.
+     - serious
+     - Each level keeps one SDC, which takes the grade from ``GRADE`` and
+       stops without it. Every configuration declares its own modes with
+       ``GRADE``, and every reader of the SDC names it.
+     - ``make ci-grade`` (both SDCs stop with ``GRADE`` unset, and the
+       bank's 1 GHz configuration with 850 MHz modes fails ``sdc`` on the
+       period), ``sdc`` of both grades in R23
+   * - G-2
+     - A 1 GHz limits file included ahead of the locked limits could not set
+       its own macro power, since sign-off refuses a scalar that two
+       included files set differently.
+     - serious
+     - Each 1 GHz configuration includes a complete limits file of its own,
+       which restates every locked bar with the grade's figures.
+     - ``signoff validate``, and ``power`` and ``ir`` of the 1 GHz
+       configurations in R23 (4.71 and 2.95 mW a macro)
+   * - G-3
+     - At the locked macro power, the top's drop at 1 GHz read about 1.92%,
+       where power scaled by the clock gives about 2.07%.
+     - serious
+     - The grade's macro power scales with the clock, the drop splits 2.2%
+       and 0.3%, and the top's 1 GHz configuration reads the bank's 1 GHz
+       sign-off report for the bank's power.
+     - ``ir`` of both grades at both levels in R23
+   * - G-4
+     - The rehearsals and the ECO stage were judged at 850 MHz only.
+     - serious
+     - The ECO stage repairs and reports in the layout's grade (1 GHz),
+       and each rehearsal has a configuration in each grade.
+     - both rehearsals of R23, each signed off in both grades (the
+       850 MHz runs pass, the 1 GHz runs are open on the bench fault);
+       the release run has not run them yet
+   * - G-5
+     - The landing checks ran coverage and mutants twice for nothing,
+       since the period does not change them.
+     - minor
+     - The landing checks run the bench in both grades and coverage and
+       mutants in the 850 MHz grade; ``make signoff`` runs every check in
+       both.
+     - ``make test`` (``ci-function-*``, ``ci-bench-1ghz``)
 
 Surviving mutants
 -----------------

@@ -17,6 +17,13 @@ and digests differ from R18's. The bank is the same, byte for byte.
 Figures that rest on the SRAMs' typical-only views are marked as
 estimates.
 
+Release 2.0 adds a 1 GHz grade on one new layout per level. That layout
+is built and signed off in run R23, but it has had no release run yet, so
+the figures and digests of this note stay those of release 1.1 except where
+a grade is named. The 1 GHz grade is open on a fault of the bench (the
+README's status). The port budgets and constraints of both grades are
+given below.
+
 
 Outline and placement
 ---------------------
@@ -398,9 +405,27 @@ bank, top configuration (R20)    the changed bank in the top         0          
 ===============================  ==================================  ============  ==============
 
 In both, ``frozen`` counted no cell added, removed, resized or moved, and
-the rules reports stayed at zero. Sign-off's ``frozen`` cannot judge the
-top in the bank rehearsal, because the top's layout does not change, and
-the base check of the rebuilt top stands in for it.
+the rules reports stayed at zero. The bank rehearsal's top configurations
+have no frozen check, because a bank change leaves the top's DEF as it is
+and sign-off does not compare a layout with itself. The base check of the
+rebuilt top shows it unchanged, and the bank's ``frozen`` judges the
+change.
+
+Both rehearsals were run again on the 2.0 layout (R23), with the ECO stage
+in the 1 GHz grade and each rehearsal signed off in both grades. The 2.0
+base's digests stand in ``runs/base_layout.sha256`` until its release
+record gives them.
+
+===============================  ============  ================  ================
+Rehearsal on the 2.0 base (R23)  Nets routed   850 MHz           1 GHz
+===============================  ============  ================  ================
+revision                         4             SIGNOFF PASS      SIGNOFF OPEN
+bank                             8 a copy      SIGNOFF PASS      SIGNOFF OPEN
+bank, top configuration          0             SIGNOFF PASS      SIGNOFF OPEN
+===============================  ============  ================  ================
+
+Every 1 GHz run is open on the bench fault of the 1 GHz grade alone, and
+``frozen`` counted no change in any run.
 
 The low byte of the ``ID`` register is the revision, driven by one tie
 cell pair per bit. Each metal revision moves the byte to its next value
