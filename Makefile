@@ -339,6 +339,21 @@ bank-pin-sides:
 		for side in top bank; do sed -n '/^bank pins/,$$p' build/checks/bank_pins_$${side}_$$grade.log; done; \
 	done
 
+# CLOCK ARRIVAL
+# The mean arrival of each clock at the routed top's registers at every corner, from sign-off's
+# parasitics of that corner. A report for the integration notes, not a check.
+.PHONY: clock-arrival
+clock-arrival:
+	mkdir -p build/checks
+	for corner in slow typical fast; do \
+		tag=$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/'); \
+		GRADE=850mhz STAGE_DB=$(TOP_DB) STAGE_SDC=constraints/journal.sdc STAGE_CORNERS=$$corner \
+			STAGE_LIBS="$(SRAM_LIBS) build/journal_bank/views/journal_bank_$$corner.lib" \
+			STAGE_SPEF=build/signoff/journal/parasitics/$$tag.spef PLATFORM_DIR=$(PRODUCT_PLATFORM) SIGNOFF_MODE=func \
+			$(PNR_BATCH) scripts/clock_arrival.tcl > build/checks/clock_arrival_$$tag.log 2>&1 || exit 1; \
+		grep '^mean arrival' build/checks/clock_arrival_$$tag.log || exit 1; \
+	done
+
 # WORST PATHS
 # The five worst setup and hold paths of each level in each grade, read from the sign-off runs'
 # timing reports.
