@@ -5,24 +5,19 @@ The top ``journal`` is handed to the chip team as a hard block of
 345.6 x 216 um on ASAP7. It holds the four hardened ``journal_bank``
 copies, the header SRAM and the commit log in its column, and the logic of
 the ingress, drain, index and register port around them, 18 SRAMs in all.
-The core clock ``clk`` runs at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
+The core clock ``clk`` runs at SS, 0.63 V, 100 C in two speed grades of
+one layout: 850 MHz (1.176 ns), the specification's, and 1 GHz (1.000 ns).
 
-The figures below come from run R20, the release run of release 1.1 from
-a clean checkout, with its sign-off runs of both levels and the hand-off
-views written from its databases. Both levels have SIGNOFF PASS there, and
-every check of the views passes. Release 1.1 was first cut as run R18;
-R20 keeps the full adder out of the top's synthesis, so that the top's
-Liberty models hold every port arc (section Views), and its top layout
-and digests differ from R18's. The bank is the same, byte for byte.
-Figures that rest on the SRAMs' typical-only views are marked as
-estimates.
-
-Release 2.0 adds a 1 GHz grade on one new layout per level. That layout
-is built and signed off in run R23, but it has had no release run yet, so
-the figures and digests of this note stay those of release 1.1 except where
-a grade is named. The 1 GHz grade is open on a fault of the bench (the
-README's status). The port budgets and constraints of both grades are
-given below.
+The figures below come from run R24, the release run of release 2.0 from
+a clean checkout, with its sign-off runs of both levels in both grades and
+the hand-off views written from its databases. The 850 MHz grade has
+SIGNOFF PASS at both levels there, and every check of the views passes in
+both grades. The 1 GHz grade passes every physical check but is not
+signed off, because one run of the bench fails on a fault of the bench
+itself (section Open items). Where a figure differs by grade, both are
+given. Figures that rest on the SRAMs' typical-only views are marked as
+estimates. Release 1.1 (R20) had another layout, and its figures are in
+its release record.
 
 
 Outline and placement
@@ -70,7 +65,7 @@ Pins
 
 The block has 1,261 signal pins and the two supply pins. Every signal pin
 lies on the outline with its own shape, one pin to a shape. The positions
-below are those of the R20 database, the same as in R18. The pin order
+below are those of the R24 database, the same as in release 1.1. The pin order
 file (``journal_pins.csv``) lists every pin with its side, its position
 along the side in um and its layer. Sides run clockwise from the west, and
 each side is listed from its low end (from the south on the west and east
@@ -136,15 +131,18 @@ add. The drop of the
 chip's own grid, package and bumps up to the bump sites is the chip's
 share and is not part of this budget.
 
-==========================  ====================  ======
-Figure                      Value                 Run
-==========================  ====================  ======
-power of the block          149.8 mW (estimate)   R20
-SRAMs, banks included       131.2 mW (estimate)   R20
-static drop, ``VDD``        1.74% (12.2 mV)       R20
-static drop, ``VSS``        1.76% (12.3 mV)       R20
-static drop, a bank         0.160%                R20
-==========================  ====================  ======
+In the 1 GHz grade the SRAMs' assumed power scales with the clock, and
+the split is 2.2% (15.4 mV) for the top and 0.3% (2.1 mV) for each bank.
+
+==========================  ====================  ====================  ======
+Figure                      850 MHz               1 GHz                 Run
+==========================  ====================  ====================  ======
+power of the block          150.1 mW (estimate)   176.8 mW (estimate)   R24
+SRAMs, banks included       131.0 mW (estimate)   154.3 mW (estimate)   R24
+static drop, ``VDD``        1.74% (12.2 mV)       2.05% (14.4 mV)       R24
+static drop, ``VSS``        1.76% (12.3 mV)       2.07% (14.5 mV)       R24
+static drop, a bank         0.163%                0.192%                R24
+==========================  ====================  ====================  ======
 
 
 Clocks
@@ -159,21 +157,23 @@ the east edge) should balance their flops against that arrival.
 =================================================  ==========  ==========  ==========  ======
 Insertion from the ``clk`` pin                     SS          TT          FF          Run
 =================================================  ==========  ==========  ==========  ======
-mean arrival at the top's registers                436.3 ps    306.9 ps    234.3 ps    R20
-model, earliest sink (a bank's flops)              369.0 ps                            R20
-model, latest sink (an SRAM, estimate)             490.1 ps                            R20
-flat, latest sink in the banks and the top         539.7 ps                282.3 ps    R20
+mean arrival at the top's registers                449.8 ps    317.9 ps    243.1 ps    R24
+model, earliest sink (a bank's flops)              370.3 ps    263.5 ps    202.8 ps    R24
+model, latest sink (an SRAM, estimate)             492.3 ps    347.6 ps    265.2 ps    R24
+flat, latest sink in the banks and the top         550.7 ps                292.0 ps    R24
 =================================================  ==========  ==========  ==========  ======
 
 The model figures are the clock tree paths of the Liberty views at a port
 slew of 0, without derates. The sign-off figures are derated by 5% each
 way and count the delay of the driving buffer on the clock pin. The limit
-on the flat insertion is 600 ps.
+on the flat insertion is 600 ps in both grades. The mean arrivals come
+from ``make clock-arrival``, one corner a session on sign-off's
+parasitics. Insertion does not depend on the grade.
 
 ``clk_reg`` is the 10 ns register port clock and is asynchronous to
 ``clk``. Its tree reaches only the register front end, with an insertion
-of 65.1 to 79.7 ps at SS (R20 model, rise and fall) and a mean arrival of
-95.5 ps at SS and 49.4 ps at FF (R20). No path between the two clocks needs balancing
+of 66.8 to 82.6 ps at SS (R24 model, rise and fall) and a mean arrival of
+96.7 ps at SS and 50.2 ps at FF (R24). No path between the two clocks needs balancing
 at the chip, because every crossing passes a synchronizer and is bounded
 inside the block.
 
@@ -215,8 +215,15 @@ clock. The constraints take the grade from the variable ``GRADE``
 (``850mhz`` or ``1ghz``) and stop when it is unset.
 
 In mode ``func`` the constraints hold ``scan_en`` at 0, and in ``shift`` at
-1. The worst setup slack of the routed top is +36.6 ps in ``func`` and
-+0.89 ns in ``shift`` at SS, and the worst hold slack +6.1 ps at FF (R20).
+1. The worst slacks of the routed top (R24):
+
+==================  ===========  ===========
+Slack               850 MHz      1 GHz
+==================  ===========  ===========
+setup, SS, func     +109.5 ps    +23.5 ps
+setup, SS, shift    +0.91 ns     +0.74 ns
+hold, FF            +9.5 ps      +9.5 ps
+==================  ===========  ===========
 
 
 Resets
@@ -248,7 +255,7 @@ Scan
 ----
 
 Scan is full scan with one clock domain to a chain. The chain lengths
-below are those stitched in R20. The shift clock is
+below are those stitched in R24, the same as in release 1.1. The shift clock is
 ``clk`` at 10 ns for the 63 chains on ``clk`` and ``clk_reg`` at 10 ns for
 chain 63. Shift runs with ``scan_en`` held at 1 by the tester.
 
@@ -264,7 +271,7 @@ Bits       Clock     Chains                               Count   Flops a chain
 =========  ========  ===================================  ======  ==============
 
 The scan shift simulation passes all 64 chains through the routed netlists
-of the top and the bank copies (R20).
+of the top and the bank copies (R24).
 
 
 Views
@@ -321,16 +328,16 @@ Each view is checked once on the final databases, and each check fails on
 its bad input (``make handoff-checks-bad``).
 
 =================================  ============================================================  =======
-Check                              Result on R20                                                 Verdict
+Check                              Result on R24, each grade                                     Verdict
 =================================  ============================================================  =======
 GDS cells                          4 bank copies with layout, 17 + 1 SRAM cells placed (empty)   PASS
 LEF read back against the DEF      1,263 pins and 1,513 shapes equal, 844 and 1,350 reserved     PASS
                                    tracks open, every M8 and M9 supply wire obstructed
 pin order against the DEF          1,261 rows in order, side, position and layer                 PASS
-Liberty at SS, func and shift      worst difference 1.01 ps in setup (``rs_data[5]``), 0.91 ps   PASS
-                                   in hold
-Liberty at TT, func and shift      worst difference 0.59 ps in setup, 0.51 ps in hold            PASS
-Liberty at FF, func and shift      worst difference 0.63 ps in setup, 0.41 ps in hold            PASS
+Liberty at SS, func and shift      worst difference 0.77 ps in setup (``dr_lba[40]``), 1.02 ps   PASS
+                                   in hold (``scan_out[47]``)
+Liberty at TT, func and shift      worst difference 0.83 ps in setup, 0.48 ps in hold            PASS
+Liberty at FF, func and shift      worst difference 0.47 ps in setup, 0.41 ps in hold            PASS
 clock insertion of the models      within 0.01 ps at every corner                                PASS
 rules report, top                  0 trunk pieces, 0 unpadded cells, 0 wires on reserved tracks  PASS
 rules report, bank                 0 trunk pieces, 0 unpadded cells, 0 wires on reserved tracks  PASS
@@ -340,12 +347,12 @@ The Liberty check times every data port of the model in a wrapper and of
 the routed design under the same constraints, with the port budgets
 counted from the clock edge at the port, and compares the slacks with a
 tolerance of 5 ps. The reset pins are not judged, for the reason given in
-section Resets (the model gives them +378.3 ps and +62.4 ps of setup slack
-at SS). The router's model writer leaves out an internal arc of the full
+section Resets (at SS the model's setup slack on them is 380.9 ps and
+63.8 ps above the routed timing's, in both grades). The router's model writer leaves out an internal arc of the full
 adder (``CON`` to ``SN`` of ``FAx1``), as ``tools/README.rst`` describes,
 which made the SS model of R18 5.15 ps optimistic on ``rq_lba[3]``. The
-top's synthesis therefore keeps the full adder out, and the models of R20
-agree with the routed block within 1.01 ps at every corner. A later
+top's synthesis therefore keeps the full adder out, and the models of R24
+agree with the routed block within 1.02 ps at every corner in both grades. A later
 release that lets the adder back into the top would need another model
 writer; OpenSTA's keeps the arc but leaves the banks' own clock trees out
 of the models' clock insertion (``make model-writer-case``, R19).
@@ -354,13 +361,13 @@ of the models' clock insertion (``make model-writer-case``, R19).
 Metal-only changes
 ------------------
 
-Release 1.1 can take a change after the base layers are frozen. Spare
+Release 2.0 can take a change after the base layers are frozen. Spare
 cell groups stand at both levels, 16 in each bank copy and 29 in the top's
 column and arms, on a 36 um pitch derived in the specification (section
 Spare cells). Each group holds an inverter, a NAND2, a NOR2, an AO22, a
 buffer, an ``SDFHx1`` flop and an ICG clock gate, all RVT, with a tie cell
 for their inputs. Every standard cell of the logic lies within 30 um of a
-group, and within 18.3 um in a bank and 24.1 um in the top (R20). The
+group, and within 18.2 um in a bank and 24.1 um in the top (R24). The
 spare flops are clocked by ``clk`` and sit on the scan chains, and the
 spare clock gates take ``scan_en`` as their test enable. The cells are
 named ``spare_GROUP_KIND`` (``spare_13_flop``, for example), and ``make
@@ -383,69 +390,74 @@ file per corner), the timing and product rules reports, and the sign-off
 reports of the change, which judge the base layers as frozen.
 
 =================================  ================================================================
-Released file (R20)                SHA-256
+Released file (R24)                SHA-256
 =================================  ================================================================
-bank DEF                           ``4966702c61dfdff4c25a978f4d1e293e2aa1e57f9b2c2498ab23d8a8523e54d8``
-bank GDS                           ``ce80e082a80375f10dddd3d034c3ac13331a4de820f036a5a733091f97bbb899``
-top DEF                            ``8f322a1d13f73d3cefa8c5e696c163e235133020d4111e0c6e2745d25ab01542``
-top GDS                            ``a2fdbe4ae4798d1489a0bda0c9971613d96e503fa7d7208569abd50e86993ec8``
+bank DEF                           ``581f9b2edd73dd9096cf1d0bec00858d7b9d43a7f8d0461c1889d054adfafebf``
+bank GDS                           ``76320f91174db43de695a1a9a9026cdc6d30f0cdf15618395801511cf2ec147a``
+top DEF                            ``058c243a1c3b0108c88986a973afdfbac034d3f969885e6a4461164cd62a47dc``
+top GDS                            ``c0ba0d55728224fe5176ec868dd07e305082fc10041c89266694b4636e0de25d``
 =================================  ================================================================
 
-Two rehearsals were run on this base (first on the R18 base as R16 and
-R17). Neither is released.
+The 2.0 base is a new layout of the same RTL, so its digests differ from
+release 1.1's at both levels. Two rehearsals were run on it in the
+release run, with the ECO stage timing the 1 GHz grade and each rehearsal
+signed off in both grades. Neither is released.
 
-===============================  ==================================  ============  ==============
-Rehearsal                        Change                              Nets routed   Verdict
-===============================  ==================================  ============  ==============
-revision (R20)                   ``ID`` revision 0x01 to 0x02        4             SIGNOFF PASS
-bank (R20)                       ``rd_ready`` one cycle longer low   8 a copy      SIGNOFF PASS
-                                 after reset, one spare flop and
-                                 two spare AO22 a copy
-bank, top configuration (R20)    the changed bank in the top         0             SIGNOFF OPEN
-===============================  ==================================  ============  ==============
+===============================  ==================================  ============  ============  ============
+Rehearsal (R24)                  Change                              Nets routed   850 MHz       1 GHz
+===============================  ==================================  ============  ============  ============
+revision                         ``ID`` revision 0x01 to 0x02        4             SIGNOFF PASS  not signed
+                                                                                                 off
+bank                             ``rd_ready`` one cycle longer low   8 a copy      mutants       not signed
+                                 after reset, one spare flop and                   83.3%, not    off
+                                 two spare AO22 a copy                             signed off
+bank, top configuration          the changed bank in the top         0             not signed    not signed
+                                                                                   off           off
+===============================  ==================================  ============  ============  ============
 
-In both, ``frozen`` counted no cell added, removed, resized or moved, and
-the rules reports stayed at zero. The bank rehearsal's top configurations
-have no frozen check, because a bank change leaves the top's DEF as it is
-and sign-off does not compare a layout with itself. The base check of the
-rebuilt top shows it unchanged, and the bank's ``frozen`` judges the
-change.
-
-Both rehearsals were run again on the 2.0 layout (R23), with the ECO stage
-in the 1 GHz grade and each rehearsal signed off in both grades. The 2.0
-base's digests stand in ``runs/base_layout.sha256`` until its release
-record gives them.
-
-===============================  ============  ================  ================
-Rehearsal on the 2.0 base (R23)  Nets routed   850 MHz           1 GHz
-===============================  ============  ================  ================
-revision                         4             SIGNOFF PASS      SIGNOFF OPEN
-bank                             8 a copy      SIGNOFF PASS      SIGNOFF OPEN
-bank, top configuration          0             SIGNOFF PASS      SIGNOFF OPEN
-===============================  ============  ================  ================
-
-Every 1 GHz run is open on the bench fault of the 1 GHz grade alone, and
-``frozen`` counted no change in any run.
+In every run ``frozen`` counted no cell added, removed, resized or moved,
+and the rules reports stayed at zero. Every 1 GHz run fails on the bench
+fault of the 1 GHz grade alone (section Open items). The bank rehearsal's
+850 MHz run failed on its mutants alone, 83.3% against 85%, where R23
+caught 90.0% on the same RTL and bench, and its top configuration failed
+``levels`` with it. The bank rehearsal's
+top configurations have no frozen check, because a bank change leaves the
+top's DEF as it is and sign-off does not compare a layout with itself. The
+base check of the rebuilt top shows it unchanged, and the bank's
+``frozen`` judges the change.
 
 The low byte of the ``ID`` register is the revision, driven by one tie
 cell pair per bit. Each metal revision moves the byte to its next value
-by tie connections alone, so software can tell two layouts apart. Release
-1.1 reads ``0x4A4E4C01``.
+by tie connections alone, so software can tell two metal revisions of one
+base apart. Releases 1.1 and 2.0 both read ``0x4A4E4C01``, because 2.0 is a
+new base with the same RTL, not a metal revision. The two bases are told
+apart by the digests of their masks, not by software.
 
 Open items
 ----------
 
-Both levels have SIGNOFF PASS. These items of the project's own stay open,
-and they stand in ``signoff/pending``.
+Both levels have SIGNOFF PASS in the 850 MHz grade. These items stay
+open, and they stand in ``signoff/pending``.
 
 =============================  =======================================================================
 Item                           Figure
 =============================  =======================================================================
-global-route overflow, top     2 gcell edges one track over before detailed routing, in the
-                               tightest area (216.6, 115.1) to (218.9, 117.4) um where the column
+1 GHz grade, bench fault       At 1.0 ns the bench's run ``test=reset_both`` fails with "dr_valid
+                               fell inside a run of committed sectors". Its reference model counts
+                               a drain run as continuing without the 19-cycle commit-to-drain
+                               latency of the specification, and so flags a one-cycle gap in
+                               ``dr_valid`` that the specification allows. The bench is locked.
+                               Its gate-level runs, coverage and mutants fail with it in the 1 GHz
+                               configurations, and so does the top's ``levels``, which reads the
+                               bank's 1 GHz run. Every other check of the grade passes (R24).
+global-route overflow, top     4 gcell edges one track over before detailed routing, in the
+                               tightest area (220.0, 115.7) to (221.2, 116.9) um where the column
                                meets the corners of banks 1 and 3, where zero is the target;
-                               detailed routing ends with no marker (R20; 1 edge in R18)
+                               detailed routing ends with no marker (R24; 2 in release 1.1)
 =============================  =======================================================================
+
+The chip team can use the 1 GHz grade's views and constraints, which are
+handed over with the others, but the grade is not signed off.
 
 
 Index entries
@@ -459,9 +471,10 @@ commands in the index, so fewer queries stall on the filter.
 
 Each entry costs about 500 cells in the query unit. The top's own logic
 synthesizes at 37,053 cells at 20 entries against 31,311 at 12 (37,881
-in release 1.1, with the revision ties and without full adders). About
-3,900 of the difference are the eight entries and the rest the timing
-changes of the query unit. All levels hold 66,068 cells after routing (R20). The setting brings
+in release 1.1 and 37,916 in release 2.0, with the revision ties and
+without full adders). About 3,900 of the difference are the eight entries
+and the rest the timing changes of the query unit. After routing the top
+holds 52,744 cells of its own and each bank 10,068 (R24). The setting brings
 the block nearer its planned size and lowers the stall rate, and it leaves
 the write rate unchanged.
 

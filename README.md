@@ -11,29 +11,30 @@ layout: 850 MHz, the specification's, and 1 GHz.
 
 ![Layout of the top](doc/figures/journal.png)
 
-*The routed top `journal` of the 2.0 layout (run R23), drawn by `scripts/layout_picture.tcl` (`make
+*The routed top `journal` of the 2.0 layout (run R23, the same layout as release 2.0's), drawn by `scripts/layout_picture.tcl` (`make
 pictures`): the four bank copies in the quadrants, the column and arms of the top's own logic, the
 header SRAM and the commit log in the column, the top's 29 spare-cell groups in yellow, and clock
 routing. Signal routing and supplies are hidden. The routed bank of R23 with its 16 spare groups
 is in `doc/figures/journal_bank.png`.*
 
-**Status: release 1.1 (run R20, commit 732fd8e) is the current release, at 850 MHz. Release 2.0,
-which adds the 1 GHz grade on one new layout per level, is built and signed off in the working
-build (run R23) but has had no release run yet.** R23's sign-off of the 2.0 layout:
+**Status: release 2.0 (run R24, commit 9376599) is the current release. It ships the 850 MHz grade,
+signed off at both levels under the release bars. Its 1 GHz grade is open and is not signed
+off.** Release 2.0 is one new layout per level that serves both grades. R24 is one run of `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout:
 
 | Level | 850 MHz grade | 1 GHz grade |
 |---|---|---|
-| journal_bank | SIGNOFF PASS | SIGNOFF OPEN: bench fault (below) |
-| journal | SIGNOFF PASS | SIGNOFF OPEN: bench fault, and the bank's 1 GHz run open |
+| journal_bank | SIGNOFF PASS | SIGNOFF FAIL: bench fault (below) |
+| journal | SIGNOFF PASS | SIGNOFF FAIL: bench fault, and the bank's 1 GHz run failed |
 
-Every physical check passes in both grades at both levels. The 1 GHz grade stays open on one run
+Every physical check passes in both grades at both levels. The 1 GHz grade fails on one run
 of the locked bench alone. At the 1.0 ns clock its `reset_both` run ends one command's drain 17
 cycles after the next command commits, and the bench's reference model counts the drain as
 continuing without the 19-cycle commit-to-drain latency that the specification gives. It flags
 the one-cycle gap in `dr_valid` that the specification allows. The same check fails at 850 MHz for
 other seeds. The bench is locked, so it stays as it is. The 1 GHz coverage and mutant checks cannot
 run while a bench run fails, so they run in the 850 MHz grade only. A release under the release
-bars can therefore sign off the 850 MHz grade alone, and names the 1 GHz grade as open.
+bars therefore signs off the 850 MHz grade alone, and the 1 GHz grade stays open.
 
 The 1 GHz grade needed no RTL, placement or SLVT change. The current RTL met 1 GHz after placement
 at the top and within 8.1 ps in the bank, and closed in the clock-tree and routing stages (trial
@@ -45,10 +46,12 @@ R22). Two findings of that trial changed the flow:
   is what sign-off times. The router's own repair after detailed routing reads about 7% more
   capacitance and now repairs setup only.
 
-Both ECO rehearsals ran again on the 2.0 layout (R23), their ECO stages timing the 1 GHz grade,
-and each was signed off in both grades. The 850 MHz runs of the revision and bank rehearsals have
-SIGNOFF PASS, and so has the bank rehearsal's top configuration, which now has no frozen
-check (the review table, E-5). Every 1 GHz run is open on the bench fault alone.
+Both ECO rehearsals ran again on the 2.0 layout in the release run, their ECO stages timing the
+1 GHz grade, and each was judged in both grades. The revision rehearsal has SIGNOFF PASS at
+850 MHz. The bank rehearsal failed at 850 MHz on mutants alone: its own bench caught 83.3% of the
+30 mutants drawn in the release build (at least 85%), where R23's draw gave 90.0%, so its top
+configuration fails `levels` as well. Every 1 GHz run fails on the bench fault. The bank
+rehearsal's top configuration now has no frozen check (the review table, E-5).
 
 Each level has one set of constraints, which takes the grade from `GRADE` and stops without it.
 Each grade has sign-off configurations of its own (`signoff/journal_1ghz.toml` and
@@ -58,12 +61,15 @@ same DEF and GDS. The 850 MHz configurations still include the locked limits.
 Open items, all in `signoff/pending`:
 
 - The 1 GHz grade's bench fault (`*_1ghz:bench`, `gatesim`, `coverage`, `mutants`), above.
+- The bank rehearsal's mutants (`rehearsal_bank:mutants`), 83.3% against 85%, above. Its bench
+  needs better tests.
 - Global routing of the top leaves 4 gcell edges one track over before detailed routing, against
   zero (2 in R20). Detailed routing ends with no marker.
 
 Release 1.1 builds from its commit: a clean clone of 732fd8e gave the released digests byte for
-byte (R21). Release 1.0 (R13, commit 4be6376) was last shown to build by R13 itself. A clean
-clone of the 2.0 flow rebuilt the R23 layout with the digests in `runs/base_layout.sha256` (R23).
+byte (R21). Release 1.0 (R13, commit 4be6376) was last shown to build by R13 itself. Release 2.0's
+run R24 built both levels from a clean clone with the digests in `runs/base_layout.sha256`, which
+R23 had written from the working build.
 
 `INDEX_ENTRIES` is 20. The RTL is frozen at commit 06cb7ae, the last change of `rtl/`, which
 followed the timing of the top at 20 entries (R08, R09) and the arming of the RTL assertions in
@@ -76,8 +82,8 @@ review finding or a failing test. The chip team's notes are in `doc/integration.
 ## Targets and results
 
 Figures are measured, at SS with 5% derates and uncertainty, unless marked. Figures that rest on
-the typical-only SRAM views are estimates. All come from run R23, the 2.0 layout signed off in the
-working build (no release run); release 1.1's figures are in `runs/r20_release_1_1.rst`. Where a
+the typical-only SRAM views are estimates. All come from run R24, the release run of release 2.0;
+release 1.1's figures are in `runs/r20_release_1_1.rst`. Where a
 limit has one figure, it holds in both grades.
 
 | Target | Limit, 850 MHz / 1 GHz | bank, 850 MHz | bank, 1 GHz | top, 850 MHz | top, 1 GHz |
@@ -102,7 +108,7 @@ limit has one figure, it holds in both grades.
 | Coverage, lines and branches | at least 90% | 98.2%, 98.6% | not run (bench fault) | 99.4%, 99.0% | not run (bench fault) |
 | Mutants caught, all and control | 85% and 70% | 86.7%, 100% | not run (bench fault) | 93.3%, 90.0% | not run (bench fault) |
 | Bench and gate-level runs | every run passes | 12 of 12 | 11 of 12 (bench fault) | 12 of 12 | 11 of 12 (bench fault) |
-| Sign-off verdict | SIGNOFF PASS | PASS | OPEN | PASS | OPEN |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | FAIL (bench fault) | PASS | FAIL (bench fault) |
 
 | Own check | Limit | journal_bank | journal |
 |---|---|---|---|
@@ -121,7 +127,7 @@ at 1 GHz, estimates on the SRAMs' typical-only views.
 The die is 345.6 x 216 um and a bank 124.902 x 99.36 um. The sizes and the outline are derived in
 the specification (`doc/plan.rst`), and so are the 1 GHz grade's figures (Speed grades). All
 levels hold 67,087 cells after placement and routing, against about 113,000 in the customer's
-estimate. The five worst setup and hold paths of each level in each grade are in the R23 record.
+estimate. The five worst setup and hold paths of each level in each grade are in the R24 record.
 
 ## Known weaknesses
 
