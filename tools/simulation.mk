@@ -14,3 +14,10 @@ four_state = ( mkdir -p $(1) && ls rtl/*.sv rtl/models/*.sv > $(1)/files.f && pr
 bank_bench = ( mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(BANK_SOURCES) rtl/models/fakeram_256x128.sv) > $(2)/files.f \
 	&& printf '%s\n' $(KIT_CELL_MODELS) tests/cases/eco_bank_ready_tb.sv >> $(2)/files.f \
 	&& $(POPPY) sim -f $(2)/files.f --top eco_bank_ready_tb +period_ns=1.176 > $(2)/run.log 2>&1 )
+
+# BANK BENCH ON THE BANK'S PORTS
+# $(call bank_ports_bench,DIR,OUTPUT_DIR,TEST,SEED) runs test TEST of tests/cases/bank_ports_tb.sv with
+# +seed=SEED on the bank RTL under DIR (. for the base) and keeps its log in OUTPUT_DIR/TEST.log.
+bank_ports_bench = ( mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(BANK_SOURCES) rtl/models/fakeram_256x128.sv) > $(2)/files.f \
+	&& printf '%s\n' $(KIT_CELL_MODELS) tests/cases/bank_ports_tb.sv >> $(2)/files.f \
+	&& $(POPPY) sim -f $(2)/files.f --top bank_ports_tb +test=$(3) +seed=$(4) +period_ns=1.176 > $(2)/$(3).log 2>&1 )
