@@ -15,7 +15,7 @@ SIGNOFF_FLAGS ?=
 
 # LANDING CHECKS
 CI_STEPS = ci-lock ci-feed-points ci-function-top ci-function-bank ci-bench-1ghz ci-bank-place ci-equivalence ci-floorplan \
-	floorplan-check-bad ci-early-bank ci-top-synth ci-early-top ci-grade ci-xcheck ci-checks ci-scan-bank ci-rehearsal-bench
+	floorplan-check-bad ci-early-bank ci-top-synth ci-early-top ci-grade ci-xcheck ci-checks ci-scan-bank ci-rehearsal-bench ci-bank-bench
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -125,6 +125,33 @@ include tools/simulation.mk
 # The second run skips the reset and must fail, so that the check is seen to catch unknown outputs.
 ci-rehearsal-bench:
 	$(MAKE) --no-print-directory rehearsal-bank-bench rehearsal-bank-bench-bad
+
+# BANK BENCH
+# The bank-level bench (tests/cases/bank_ports_tb.sv) passes on the bank's RTL in both of its runs,
+# and fails its reset run on a copy whose cr_valid keeps no reset (tests/cases/bank_cr_reset_bad.sed).
+.PHONY: bank-bench bank-bench-bad ci-bank-bench
+BANK_BENCH_DIR = build/bank_bench
+BANK_BENCH_RUNS = traffic:1 reset:2
+
+bank-bench: tests/cases/bank_ports_tb.sv
+	for run in $(BANK_BENCH_RUNS); do \
+		$(call bank_ports_bench,.,$(BANK_BENCH_DIR)/base,$${run%:*},$${run#*:}) || { tail -5 $(BANK_BENCH_DIR)/base/$${run%:*}.log; exit 1; }; \
+		! grep -F "BENCH FAIL" $(BANK_BENCH_DIR)/base/$${run%:*}.log || exit 1; \
+		grep -x "BENCH PASS" $(BANK_BENCH_DIR)/base/$${run%:*}.log || exit 1; \
+	done
+
+bank-bench-bad: tests/cases/bank_ports_tb.sv tests/cases/bank_cr_reset_bad.sed
+	rm -rf $(BANK_BENCH_DIR)/bad && mkdir -p $(BANK_BENCH_DIR)/bad/rtl/models
+	cp rtl/*.sv $(BANK_BENCH_DIR)/bad/rtl/ && cp rtl/models/*.sv $(BANK_BENCH_DIR)/bad/rtl/models/
+	sed -f tests/cases/bank_cr_reset_bad.sed rtl/bank_write.sv > $(BANK_BENCH_DIR)/bad/rtl/bank_write.sv
+	! cmp -s rtl/bank_write.sv $(BANK_BENCH_DIR)/bad/rtl/bank_write.sv
+	$(call bank_ports_bench,$(BANK_BENCH_DIR)/bad,$(BANK_BENCH_DIR)/bad,reset,2) || true
+	grep -F "bank_ports_tb: test reset seed 2" $(BANK_BENCH_DIR)/bad/reset.log
+	! grep -x "BENCH PASS" $(BANK_BENCH_DIR)/bad/reset.log
+	grep -F "cr_valid 1 rt_valid 0 rt_last 0 rd_ready 00 after the second edge with rst_n low" $(BANK_BENCH_DIR)/bad/reset.log
+
+ci-bank-bench:
+	$(MAKE) --no-print-directory bank-bench bank-bench-bad
 
 ci-xcheck:
 	$(call four_state,build/xcheck/good,) || { tail -5 build/xcheck/good/run.log; exit 1; }

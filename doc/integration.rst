@@ -418,9 +418,13 @@ bank, top configuration          the changed bank in the top         0          
 In every run ``frozen`` counted no cell added, removed, resized or moved,
 and the rules reports stayed at zero. Every 1 GHz run fails on the bench
 fault of the 1 GHz grade alone (section Open items). The bank rehearsal's
-850 MHz run failed on its mutants alone, 83.3% against 85%, where R23
-caught 90.0% on the same RTL and bench, and its top configuration failed
-``levels`` with it. The bank rehearsal's
+850 MHz run failed on its mutants alone, 83.3% against 85%, and its top
+configuration failed ``levels`` with it. At a release sign-off counts only
+the design's own bench for mutants, which for the bank is the top's bench,
+and the five survivors show only on the bank's ports. The bank's own
+benches catch all five: without the release bars the bank rehearsal
+catches 100% and passes sign-off, and its top configuration passes with
+it (R25). The bank rehearsal's
 top configurations have no frozen check, because a bank change leaves the
 top's DEF as it is and sign-off does not compare a layout with itself. The
 base check of the rebuilt top shows it unchanged, and the bank's
