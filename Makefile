@@ -15,7 +15,8 @@ SIGNOFF_FLAGS ?=
 
 # LANDING CHECKS
 CI_STEPS = ci-lock ci-feed-points ci-function-top ci-function-bank ci-bench-1ghz ci-bank-place ci-equivalence ci-floorplan \
-	floorplan-check-bad ci-early-bank ci-top-synth ci-early-top ci-grade ci-xcheck ci-checks ci-scan-bank ci-rehearsal-bench ci-bank-bench
+	floorplan-check-bad ci-early-bank ci-top-synth ci-early-top ci-grade ci-xcheck ci-checks ci-scan-bank ci-rehearsal-bench ci-bank-bench \
+	ci-drain-rule
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -127,31 +128,114 @@ ci-rehearsal-bench:
 	$(MAKE) --no-print-directory rehearsal-bank-bench rehearsal-bank-bench-bad
 
 # BANK BENCH
-# The bank-level bench (tests/cases/bank_ports_tb.sv) passes on the bank's RTL in both of its runs,
-# and fails its reset run on a copy whose cr_valid keeps no reset (tests/cases/bank_cr_reset_bad.sed).
-.PHONY: bank-bench bank-bench-bad ci-bank-bench
+# The bank's bench of record (tb/bank_tb.sv) passes on the bank's RTL in each of its runs. It fails
+# its reset run on a copy whose cr_valid keeps no reset (tests/cases/bank_cr_reset_bad.sed), and its
+# workload run on a copy that returns every beat one cycle late (tests/cases/bank_late_return_bad.sed).
+.PHONY: bank-bench bank-bench-bad bank-bench-late-bad ci-bank-bench
 BANK_BENCH_DIR = build/bank_bench
-BANK_BENCH_RUNS = traffic:1 reset:2
+BANK_BENCH_RUNS = workload:1 traffic:1 reset:2
 
-bank-bench: tests/cases/bank_ports_tb.sv
+bank-bench: tb/bank_tb.sv
 	for run in $(BANK_BENCH_RUNS); do \
-		$(call bank_ports_bench,.,$(BANK_BENCH_DIR)/base,$${run%:*},$${run#*:}) || { tail -5 $(BANK_BENCH_DIR)/base/$${run%:*}.log; exit 1; }; \
+		$(call bank_bench_of_record,.,tb/bank_tb.sv,$(BANK_BENCH_DIR)/base,$${run%:*},$${run#*:}) \
+			|| { tail -5 $(BANK_BENCH_DIR)/base/$${run%:*}.log; exit 1; }; \
 		! grep -F "BENCH FAIL" $(BANK_BENCH_DIR)/base/$${run%:*}.log || exit 1; \
 		grep -x "BENCH PASS" $(BANK_BENCH_DIR)/base/$${run%:*}.log || exit 1; \
 	done
 
-bank-bench-bad: tests/cases/bank_ports_tb.sv tests/cases/bank_cr_reset_bad.sed
+bank-bench-bad: tb/bank_tb.sv tests/cases/bank_cr_reset_bad.sed
 	rm -rf $(BANK_BENCH_DIR)/bad && mkdir -p $(BANK_BENCH_DIR)/bad/rtl/models
 	cp rtl/*.sv $(BANK_BENCH_DIR)/bad/rtl/ && cp rtl/models/*.sv $(BANK_BENCH_DIR)/bad/rtl/models/
 	sed -f tests/cases/bank_cr_reset_bad.sed rtl/bank_write.sv > $(BANK_BENCH_DIR)/bad/rtl/bank_write.sv
 	! cmp -s rtl/bank_write.sv $(BANK_BENCH_DIR)/bad/rtl/bank_write.sv
-	$(call bank_ports_bench,$(BANK_BENCH_DIR)/bad,$(BANK_BENCH_DIR)/bad,reset,2) || true
-	grep -F "bank_ports_tb: test reset seed 2" $(BANK_BENCH_DIR)/bad/reset.log
+	$(call bank_bench_of_record,$(BANK_BENCH_DIR)/bad,tb/bank_tb.sv,$(BANK_BENCH_DIR)/bad,reset,2) || true
+	grep -F "bank_tb: test reset seed 2" $(BANK_BENCH_DIR)/bad/reset.log
 	! grep -x "BENCH PASS" $(BANK_BENCH_DIR)/bad/reset.log
 	grep -F "cr_valid 1 rt_valid 0 rt_last 0 rd_ready 00 after the second edge with rst_n low" $(BANK_BENCH_DIR)/bad/reset.log
 
+bank-bench-late-bad: tb/bank_tb.sv tests/cases/bank_late_return_bad.sed
+	rm -rf $(BANK_BENCH_DIR)/late && mkdir -p $(BANK_BENCH_DIR)/late/rtl/models
+	cp rtl/*.sv $(BANK_BENCH_DIR)/late/rtl/ && cp rtl/models/*.sv $(BANK_BENCH_DIR)/late/rtl/models/
+	sed -f tests/cases/bank_late_return_bad.sed rtl/bank_read.sv > $(BANK_BENCH_DIR)/late/rtl/bank_read.sv
+	! cmp -s rtl/bank_read.sv $(BANK_BENCH_DIR)/late/rtl/bank_read.sv
+	$(call bank_bench_of_record,$(BANK_BENCH_DIR)/late,tb/bank_tb.sv,$(BANK_BENCH_DIR)/late,workload,1) || true
+	grep -F "bank_tb: test workload seed 1" $(BANK_BENCH_DIR)/late/workload.log
+	! grep -x "BENCH PASS" $(BANK_BENCH_DIR)/late/workload.log
+	grep -E "drain beat [0-9]+ of slot [0-9]+ 7 cycles after its credit \(5 or 6\)" $(BANK_BENCH_DIR)/late/workload.log
+
 ci-bank-bench:
-	$(MAKE) --no-print-directory bank-bench bank-bench-bad
+	$(MAKE) --no-print-directory bank-bench bank-bench-bad bank-bench-late-bad
+
+# DRAIN RUN RULE
+# The top's bench passes two runs on the base RTL in both grades, and fails each of them with the message of
+# its gap or starve check on a bad copy of the drain engine. The first copy drops dr_valid for one cycle inside
+# a command (tests/cases/drain_gap_bad.sed). The second lets the first beat of a command that commits late in a
+# run come 4 cycles after it is due (tests/cases/drain_late_bad.sed), which the bench sees only when the run
+# ends inside a window of 3 cycles, so its seed is one at which that happens in both grades.
+.PHONY: drain-rule drain-rule-bad ci-drain-rule bench-sweep
+DRAIN_RULE_DIR = build/drain_rule
+DRAIN_RULE_PERIODS = 1.176 1.0
+DRAIN_GAP_RUN = +test=workload
+DRAIN_LATE_RUN = +test=reset_both +seed=23
+DRAIN_RULE_ERRORS = -e "dr_valid fell inside a run of committed sectors" \
+	-e "drain idle while dr_ready is high and committed data waits"
+
+# $(call bench_passed,LOG) holds when the log's last line of the bench is BENCH PASS and no run of it failed.
+bench_passed = { [ "$$(grep -v '^- ' $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1); }
+
+drain-rule:
+	rm -rf $(DRAIN_RULE_DIR)/base
+	$(call top_bench_build,.,tb/journal_model_pkg.sv,$(DRAIN_RULE_DIR)/base) || { tail -5 $(DRAIN_RULE_DIR)/base/build.log; exit 1; }
+	for period in $(DRAIN_RULE_PERIODS); do \
+		for run in gap:"$(DRAIN_GAP_RUN)" late:"$(DRAIN_LATE_RUN)"; do \
+			log=$(DRAIN_RULE_DIR)/base/$${run%%:*}_$$period.log; \
+			$(call top_bench_run,$(DRAIN_RULE_DIR)/base,$${run#*:} +period_ns=$$period,$$log); \
+			$(call bench_passed,$$log) || { echo "$$log: the base RTL fails $${run#*:}"; tail -5 $$log; exit 1; }; \
+			echo "$$log: BENCH PASS"; \
+		done; \
+	done
+
+# $(call drain_rule_bad,CASE,RUN) builds the bench on a copy of the RTL whose drain engine is edited by
+# tests/cases/drain_CASE_bad.sed, and RUN must fail in both grades with the gap or starve message.
+define drain_rule_bad
+	rm -rf $(DRAIN_RULE_DIR)/$(1) && mkdir -p $(DRAIN_RULE_DIR)/$(1)/rtl/models
+	cp rtl/*.sv $(DRAIN_RULE_DIR)/$(1)/rtl/ && cp rtl/models/*.sv $(DRAIN_RULE_DIR)/$(1)/rtl/models/
+	sed -f tests/cases/drain_$(1)_bad.sed rtl/drain_engine.sv > $(DRAIN_RULE_DIR)/$(1)/rtl/drain_engine.sv
+	! cmp -s rtl/drain_engine.sv $(DRAIN_RULE_DIR)/$(1)/rtl/drain_engine.sv
+	$(call top_bench_build,$(DRAIN_RULE_DIR)/$(1),tb/journal_model_pkg.sv,$(DRAIN_RULE_DIR)/$(1)) \
+		|| { tail -5 $(DRAIN_RULE_DIR)/$(1)/build.log; exit 1; }
+	for period in $(DRAIN_RULE_PERIODS); do \
+		log=$(DRAIN_RULE_DIR)/$(1)/run_$$period.log; \
+		$(call top_bench_run,$(DRAIN_RULE_DIR)/$(1),$(2) +period_ns=$$period,$$log); \
+		grep -F "journal_tb: test" $$log || exit 1; \
+		! $(call bench_passed,$$log) || { echo "$$log: the bad copy passes"; exit 1; }; \
+		grep -F -m 2 $(DRAIN_RULE_ERRORS) $$log || { echo "$$log: no gap or starve message"; exit 1; }; \
+	done
+endef
+
+drain-rule-bad: tests/cases/drain_gap_bad.sed tests/cases/drain_late_bad.sed
+	$(call drain_rule_bad,gap,$(DRAIN_GAP_RUN))
+	$(call drain_rule_bad,late,$(DRAIN_LATE_RUN))
+
+ci-drain-rule:
+	$(MAKE) --no-print-directory drain-rule drain-rule-bad
+
+# A report, not a check: seeds 1 to SWEEP_SEEDS of each run in both grades, on the bench built once with
+# SWEEP_MODEL, and a table of the failures by the bench's message.
+SWEEP_DIR = build/bench_sweep
+SWEEP_MODEL = tb/journal_model_pkg.sv
+SWEEP_RUNS = reset_both reset_core random workload ring serve
+SWEEP_SEEDS = 60
+SWEEP_JOBS = 6
+SWEEP_ARGS = --runs "$(SWEEP_RUNS)" --seeds $(SWEEP_SEEDS) --periods "$(DRAIN_RULE_PERIODS)"
+
+bench-sweep:
+	rm -rf $(SWEEP_DIR)
+	$(call top_bench_build,.,$(SWEEP_MODEL),$(SWEEP_DIR)) || { tail -5 $(SWEEP_DIR)/build.log; exit 1; }
+	python3 scripts/bench_sweep.py runs $(SWEEP_ARGS) > $(SWEEP_DIR)/runs.txt
+	$(call top_bench_sweep,$(SWEEP_DIR),$(SWEEP_JOBS))
+	python3 scripts/bench_sweep.py table $(SWEEP_ARGS) $(SWEEP_DIR)/logs | tee $(SWEEP_DIR)/table.txt; \
+		test $${PIPESTATUS[0]} -eq 0
 
 ci-xcheck:
 	$(call four_state,build/xcheck/good,) || { tail -5 build/xcheck/good/run.log; exit 1; }
@@ -171,7 +255,8 @@ CHECK_ENV = PLATFORM_DIR=$(PRODUCT_PLATFORM) TOP_DB=$(TOP_DB) BANK_DB=$(BANK_DB)
 FLAT_ENV = $(CHECK_ENV) TOP_SPEF=$(TOP_SPEF) BANK_SPEF=$(BANK_SPEF)
 
 .PHONY: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing $(GRADES:%=check-flat-timing-%) \
-	check-scan-bank check-spares-bank check-spares-top check-chains-bank check-chains-top checks checks-bad
+	check-scan-bank check-spares-bank check-spares-top check-chains-bank check-chains-top checks checks-bad \
+	check-top-bench-netlist check-top-bench-netlist-bad
 
 check-rules-bank:
 	mkdir -p build/checks
@@ -213,6 +298,30 @@ check-scan-bank:
 	python3 scripts/scan_shift.py --top journal_bank --netlist build/checks/journal_bank/netlist.v \
 		--chains build/journal_bank/flow.log --model rtl/models/fakeram_256x128.sv --build build/checks/scan_bank
 
+# The top's bench on the top's RTL with the bank's routed netlist in place of its RTL, every run of
+# the design in both grades, since sign-off simulates a hardened block as its RTL inside the top.
+# Runs start from random register and memory contents, as sign-off's gate-level runs do.
+NETLIST_BENCH_DIR = build/checks/top_bench_netlist
+NETLIST_BENCH_PERIODS = 1.176 1.0
+NETLIST_BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# $(call netlist_bench_runs,DIR,PERIODS,RUNS) runs each run at each period, four at a time, and fails
+# unless every log ends on BENCH PASS.
+netlist_bench_runs = for period in $(2); do $(3) | sed "s/$$/ +period_ns=$$period/"; done | \
+	xargs -P 4 -I RUN sh -c 'log=$(1)/$$(echo "RUN" | sed "s/^+//; s/ +/,/g; s/=/-/g").log; \
+		$(1)/obj/bench RUN +verilator+rand+reset+2 +verilator+seed+1 > $$log 2>&1; \
+		status=$$?; last=$$(grep -v "^- " $$log | tail -1); echo "$$last  RUN"; \
+		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]'
+
+check-top-bench-netlist:
+	rm -rf $(NETLIST_BENCH_DIR) && mkdir -p $(NETLIST_BENCH_DIR)
+	STAGE_DB=$(BANK_DB) VIEW_DIR=$(NETLIST_BENCH_DIR) $(CHECK_ENV) $(PNR_BATCH) scripts/level_views.tcl \
+		> $(NETLIST_BENCH_DIR)/views.log 2>&1
+	python3 scripts/sim_netlist.py $(NETLIST_BENCH_DIR)/netlist.v $(NETLIST_BENCH_DIR)/bank_netlist.v
+	$(call top_bench_netlist_build,$(NETLIST_BENCH_DIR)/bank_netlist.v,$(NETLIST_BENCH_DIR)) \
+		|| { tail -5 $(NETLIST_BENCH_DIR)/build.log; exit 1; }
+	$(call netlist_bench_runs,$(NETLIST_BENCH_DIR),$(NETLIST_BENCH_PERIODS),$(NETLIST_BENCH_RUNS))
+
 # Spare groups must lie within the specification's reach of every cell of the logic area.
 SPARE_REACH = 30
 
@@ -237,7 +346,7 @@ check-chains-top:
 	tail -1 build/checks/chains_top.rpt | grep -qx PASS
 
 checks: check-rules-bank check-rules-top check-slvt check-channels check-insertion check-flat-timing check-scan-bank check-scan-top \
-	check-spares-bank check-spares-top check-chains-bank check-chains-top
+	check-spares-bank check-spares-top check-chains-bank check-chains-top check-top-bench-netlist
 
 # Each own check must fail on its bad input; these targets pass only when it does.
 checks-bad:
@@ -259,6 +368,21 @@ checks-bad:
 	! STAGE_DB=build/checks/chains_bad.odb $(PNR_BATCH) scripts/check_scan_chains.tcl > build/checks/chains_bad.rpt 2>&1
 	grep -E "^FAIL flop spare_[0-9]+_flop is on no chain$$" build/checks/chains_bad.rpt
 	grep -x FAIL build/checks/chains_bad.rpt
+
+# The same bench on a bank netlist with one XOR2 turned into an XNOR2 must fail its workload run.
+NETLIST_BENCH_BAD = build/checks/top_bench_netlist_bad
+
+check-top-bench-netlist-bad:
+	rm -rf $(NETLIST_BENCH_BAD) && mkdir -p $(NETLIST_BENCH_BAD)
+	STAGE_DB=$(BANK_DB) VIEW_DIR=$(NETLIST_BENCH_BAD) $(CHECK_ENV) $(PNR_BATCH) scripts/level_views.tcl \
+		> $(NETLIST_BENCH_BAD)/views.log 2>&1
+	python3 scripts/sim_netlist.py $(NETLIST_BENCH_BAD)/netlist.v $(NETLIST_BENCH_BAD)/bank_netlist.v
+	sed -f tests/cases/bank_netlist_xnor_bad.sed $(NETLIST_BENCH_BAD)/bank_netlist.v > $(NETLIST_BENCH_BAD)/bank_netlist_bad.v
+	! cmp -s $(NETLIST_BENCH_BAD)/bank_netlist.v $(NETLIST_BENCH_BAD)/bank_netlist_bad.v
+	$(call top_bench_netlist_build,$(NETLIST_BENCH_BAD)/bank_netlist_bad.v,$(NETLIST_BENCH_BAD)) \
+		|| { tail -5 $(NETLIST_BENCH_BAD)/build.log; exit 1; }
+	! $(call netlist_bench_runs,$(NETLIST_BENCH_BAD),1.176,echo +test=workload)
+	grep -E "^BENCH FAIL [0-9]+ errors$$" $(NETLIST_BENCH_BAD)/test-workload,period_ns-1.176.log
 
 # Each stop condition of the spare-cell and revision hooks must stop its hook on a broken copy of
 # the stage database that the hook runs on; tests/cases/hook_bad.tcl passes only when it does.
@@ -296,7 +420,7 @@ hooks-bad-top: build/journal/2_floorplan.odb build/journal/3_place.odb
 # The landing check runs the own checks on the placed bank.
 ci-checks: build/journal_bank/3_place.odb
 	$(MAKE) --no-print-directory check-rules-bank check-spares-bank check-chains-bank checks-bad hooks-bad-bank \
-		BANK_DB=build/journal_bank/3_place.odb RULES_PLACED=1
+		check-top-bench-netlist-bad BANK_DB=build/journal_bank/3_place.odb RULES_PLACED=1
 	tclsh scripts/check_slvt.tcl build/journal_bank/3_place.def
 
 ci-scan-bank: build/journal_bank/3_place.odb

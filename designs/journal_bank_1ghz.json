@@ -23,57 +23,20 @@
     "sync": true
   },
   "bench": {
-    "top": "journal_tb",
-    "instance": "dut.u_bank0",
+    "top": "bank_tb",
     "files": [
-      "rtl/sync_cell.sv",
-      "rtl/reset_sync.sv",
-      "rtl/sram_256x64.sv",
-      "rtl/register_bridge.sv",
-      "rtl/revision_ties.sv",
-      "rtl/journal_registers.sv",
-      "rtl/index_entry.sv",
-      "rtl/index_filter.sv",
-      "rtl/query_pipeline.sv",
-      "rtl/serve_queue.sv",
-      "rtl/serve_hold.sv",
-      "rtl/serve_engine.sv",
-      "rtl/journal_query.sv",
-      "rtl/ingress_skid.sv",
-      "rtl/ingress_framer.sv",
-      "rtl/ring_pointers.sv",
-      "rtl/top_header_port.sv",
-      "rtl/top_log_port.sv",
-      "rtl/header_writer.sv",
-      "rtl/commit_tracker.sv",
-      "rtl/drain_reader.sv",
-      "rtl/drain_fifo.sv",
-      "rtl/drain_engine.sv",
-      "rtl/bank_request_mux.sv",
-      "rtl/journal.sv",
-      "tb/journal_model_pkg.sv",
-      "tb/journal_tb.sv"
+      "tb/bank_tb.sv"
     ],
-    "data": [
-      "tests/cases"
-    ],
+    "inc": [],
+    "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +ready=one_in_eight",
-      "+test=ring",
-      "+test=index",
-      "+test=serve",
-      "+test=framing",
-      "+test=crc",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_both"
+      "+test=traffic +seed=1",
+      "+test=reset +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/journal_model_pkg.sv",
+  "model": "tb/bank_tb.sv",
   "macros": [
     "fakeram_256x128"
   ],

@@ -12,13 +12,12 @@ Findings S-1 to S-8 are mutants that survive the top's bench. S-1 to S-6
 and S-8 lie in logic whose change the journal can never produce or no port
 of the top shows, as worked through below the table, so no run of the top's
 bench can kill them and the design stays as it is. S-1 to S-5 show on the
-bank's own ports, and the bench of the bank alone (``bank_ports_tb``, runs
-``test=traffic`` and ``test=reset``) kills each of them. Sign-off counts
-that bench for the bank's coverage and mutants except at a release, where
-the top's bench alone counts. S-7 is open as a miss of the bench. Findings E-1
-to E-5 come from the review of the plan for metal-only ECOs and are all
-serious. Findings G-1 to G-5 come from the review of the plan for the
-1 GHz grade.
+bank's own ports, and the bank's bench of record (``bank_tb``, which runs
+the bank alone on its ports against a cycle model) kills each of them. It
+is the bank's design bench, so sign-off counts it at a release too. S-7 is
+open as a miss of the bench. Findings E-1 to E-5 come from the review of
+the plan for metal-only ECOs and are all serious. Findings G-1 to G-5 come
+from the review of the plan for the 1 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +231,7 @@ serious. Findings G-1 to G-5 come from the review of the plan for the
        waiting requests.
      - this argument; the bank's own bench sends requests back to back
        while ``rd_ready`` is high, which fills the entry
-       (``bank_ports_tb``, ``test=traffic``)
+       (``bank_tb``, ``test=traffic``)
    * - S-2
      - (Write skid drop on an idle bus)
        With ``in_valid`` taken as high in the drop term of ``bank_write``,
@@ -242,7 +241,7 @@ serious. Findings G-1 to G-5 come from the review of the plan for the
      - None. The dropped beat always belongs to a discarded or reset sector,
        whose slot is rewritten in full before any read.
      - this argument; the bank's own bench drives beat 0 on the idle
-       write pins and checks each report's CRC (``bank_ports_tb``,
+       write pins and checks each report's CRC (``bank_tb``,
        ``test=traffic``)
    * - S-3
      - (``rd_ready`` during the bank reset)
@@ -251,7 +250,7 @@ serious. Findings G-1 to G-5 come from the review of the plan for the
      - minor
      - None. The top has nothing to request in those cycles.
      - this argument; the bank's own bench checks ``rd_ready`` low from
-       the second edge of each reset (``bank_ports_tb``, both runs)
+       the second edge of each reset (``bank_tb``, every run)
    * - S-4
      - (``cr_valid`` without reset)
        ``cr_valid`` in ``bank_write`` loses its reset and can pulse once at
@@ -260,7 +259,7 @@ serious. Findings G-1 to G-5 come from the review of the plan for the
      - None. The top is already in reset at that edge.
      - this argument; the bank's own bench puts a reset in each cycle
        after a beat 15 and checks ``cr_valid`` low from the second edge
-       (``bank_ports_tb``, ``test=reset``; ``make bank-bench-bad`` runs it
+       (``bank_tb``, ``test=reset``; ``make bank-bench-bad`` runs it
        on this change)
    * - S-5
      - (Return data gate held open)
@@ -271,7 +270,7 @@ serious. Findings G-1 to G-5 come from the review of the plan for the
        ``rs_data_valid`` is low, which the interface note leaves without
        meaning.
      - this argument; the bank's own bench checks that ``rt_data`` holds
-       while ``rt_valid`` is low (``bank_ports_tb``, both runs)
+       while ``rt_valid`` is low (``bank_tb``, every run)
    * - S-6
      - (Commit of a live entry by another entry's number)
        ``commit_select`` of one entry stuck on (entry 17 in the last run),

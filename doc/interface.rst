@@ -262,10 +262,16 @@ when ``dr_valid`` and ``dr_ready`` are both high just before it.
 * With ``CONTROL.drain_enable`` at 0, the drain stops at the next sector
   boundary: the sector under way is completed, and no beat of a new sector
   is offered until the bit is set again.
-* Throughput: once the first sector of a run of committed sectors is
-  offered, ``dr_valid`` stays high in every cycle for as long as committed
-  unsent sectors remain and no discarded command lies between them,
-  whatever the pattern of ``dr_ready``.
+* Throughput: once the first beat of a command is offered, ``dr_valid``
+  stays high in every cycle until the command's last sector is sent,
+  whatever the pattern of ``dr_ready``. The run goes on into the next
+  command without a low cycle once that command's first beat is due, as
+  long as no discarded command lies between the two. A first beat is due
+  28 cycles after the command's last beat transfers, which covers up to 9
+  cycles to its commit record and 19 from the commit record to the drain
+  port. A last beat that the ingress holds in its skid moves this on by
+  the cycles it is held. When the next command is not yet due at the end
+  of a run, ``dr_valid`` can fall, and that command starts a new run.
 
 Example: the NVMe side lowers ``dr_ready`` for one cycle. Beats 0 to 2 of
 a sector transfer at edges 0 to 2, ``dr_ready`` is low before edge 3 so

@@ -103,7 +103,7 @@ rehearsal_synth = rm -rf $(1)/synth_$(2) && mkdir -p $(1)/synth_$(2) && \
 # Each bank holds its read streams' ready low for one cycle more after its reset, which takes a
 # spare flop and two spare AO22 cells in every copy. The top has nothing to request then.
 REHEARSAL_BANK = $(REHEARSAL)/bank
-REHEARSAL_BANK_PATCHES = tests/cases/eco_bank_ready_rtl.patch
+REHEARSAL_BANK_PATCHES = tests/cases/eco_bank_ready_rtl.patch tests/cases/eco_bank_ready_bench.patch
 REHEARSAL_BANK_EDITS = tests/cases/eco_bank_ready.tcl
 
 rehearsal-bank-eco: $(BANK)/6_final.def $(BANK)/6_final.gds $(TOP)/6_final.def $(TOP)/6_final.gds $(BANK_VIEWS) \
@@ -132,20 +132,25 @@ rehearsal_signoff = failed=0; for config in $(1); do \
 rehearsal-bank: rehearsal-bank-eco
 	$(call rehearsal_signoff,rehearsal_bank rehearsal_bank_1ghz rehearsal_bank_top rehearsal_bank_top_1ghz)
 
-# The bank-level bench of the bank rehearsal passes on the patched RTL, and fails on the base RTL
-# at the cycle that the change moves.
+# The rehearsal copy's bench of record passes on the patched RTL in each of its runs, and fails on
+# the base RTL at the cycle that the change moves.
 REHEARSAL_BANK_BENCH = $(REHEARSAL)/bank_bench
 
-rehearsal-bank-bench: $(REHEARSAL_BANK_PATCHES) tests/cases/eco_bank_ready_tb.sv
+rehearsal-bank-bench: $(REHEARSAL_BANK_PATCHES) tb/bank_tb.sv
 	$(call rehearsal_copy,$(REHEARSAL_BANK_BENCH),$(REHEARSAL_BANK_PATCHES))
-	$(call bank_bench,$(REHEARSAL_BANK_BENCH),$(REHEARSAL_BANK_BENCH)/patched) || { tail -5 $(REHEARSAL_BANK_BENCH)/patched/run.log; exit 1; }
-	! grep -F "BENCH FAIL" $(REHEARSAL_BANK_BENCH)/patched/run.log
-	grep -x "BENCH PASS" $(REHEARSAL_BANK_BENCH)/patched/run.log
+	for run in $(BANK_BENCH_RUNS); do \
+		$(call bank_bench_of_record,$(REHEARSAL_BANK_BENCH),$(REHEARSAL_BANK_BENCH)/tb/bank_tb.sv,$(REHEARSAL_BANK_BENCH)/patched,$${run%:*},$${run#*:}) \
+			|| { tail -5 $(REHEARSAL_BANK_BENCH)/patched/$${run%:*}.log; exit 1; }; \
+		! grep -F "BENCH FAIL" $(REHEARSAL_BANK_BENCH)/patched/$${run%:*}.log || exit 1; \
+		grep -x "BENCH PASS" $(REHEARSAL_BANK_BENCH)/patched/$${run%:*}.log || exit 1; \
+	done
 
-rehearsal-bank-bench-bad: tests/cases/eco_bank_ready_tb.sv
-	$(call bank_bench,.,$(REHEARSAL_BANK_BENCH)/base) || { tail -5 $(REHEARSAL_BANK_BENCH)/base/run.log; exit 1; }
-	! grep -x "BENCH PASS" $(REHEARSAL_BANK_BENCH)/base/run.log
-	grep -F "expected 00 after the second edge with rst_n high" $(REHEARSAL_BANK_BENCH)/base/run.log
+rehearsal-bank-bench-bad: $(REHEARSAL_BANK_PATCHES) tb/bank_tb.sv
+	$(call rehearsal_copy,$(REHEARSAL_BANK_BENCH),$(REHEARSAL_BANK_PATCHES))
+	$(call bank_bench_of_record,.,$(REHEARSAL_BANK_BENCH)/tb/bank_tb.sv,$(REHEARSAL_BANK_BENCH)/base,reset,2) || true
+	grep -F "bank_tb: test reset seed 2" $(REHEARSAL_BANK_BENCH)/base/reset.log
+	! grep -x "BENCH PASS" $(REHEARSAL_BANK_BENCH)/base/reset.log
+	grep -F "rd_ready 11 after the second edge with rst_n high, expected 00" $(REHEARSAL_BANK_BENCH)/base/reset.log
 
 # REVISION REHEARSAL
 # The revision byte moves from 0x01 to 0x02 by tie connections alone: bit 0 goes to its TIELO

@@ -11,13 +11,6 @@ gds = "build/rehearsal/bank/journal_bank/6_eco.gds"
 start = "build/journal_bank/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 
-# The change shows only on the bank's read-ready ports around a reset, which the top's bench
-# cannot see: a bench of the bank alone checks them (it fails on the base RTL).
-[[extra_bench]]
-top = "eco_bank_ready_tb"
-files = ["tests/cases/eco_bank_ready_tb.sv"]
-plusargs = ["+test=ready"]
-
 # PORT BUDGETS
 # Bank pins run flop to flop across the boundary: 65% of the core period is left to the top, 35%
 # to the bank (78% and 22% on the control outputs), and scan ports take 40%, as the constraints

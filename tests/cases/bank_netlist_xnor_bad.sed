@@ -1,0 +1,1 @@
+0,/XOR2x2_ASAP7_75t_R /s//XNOR2x2_ASAP7_75t_R /

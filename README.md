@@ -179,12 +179,14 @@ What is met but with little room, and what the checks leave unseen. Records are 
 | `make signoff-bank-850mhz`, `signoff-top-1ghz` and the like | one level's sign-off in one grade |
 | `make bank-pin-sides` | each side of every bank pin on the final layouts in both grades, against the bank's budgets |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with sign-off's release bars, as for a release |
-| `make checks`, `make checks-bad` | the own checks on the routed databases, and each check on its bad input |
+| `make checks`, `make checks-bad` | the own checks on the routed databases (among them the top's bench with the bank's routed netlist in place of its RTL), and each check on its bad input |
 | `make handoff`, `make handoff-checks-bad` | the hand-off views under `build/handoff` with their checks, and each view check on its bad input |
 | `make pictures` | the layout pictures in `doc/figures` |
 | `make rehearsal-revision`, `make rehearsal-bank` | the two metal-only ECO rehearsals on the rebuilt base, with their sign-off |
 | `make feed-points` | the top's bump feed points in its sign-off configuration, from the bump array |
-| `make bank-bench`, `make bank-bench-bad` | the bank's own bench on its ports, on the bank's RTL, and on a copy whose `cr_valid` keeps no reset |
+| `make bank-bench`, `make bank-bench-bad`, `make bank-bench-late-bad` | the bank's bench of record, on the bank's RTL, on a copy whose `cr_valid` keeps no reset, and on a copy that returns every beat one cycle late |
+| `make drain-rule`, `make drain-rule-bad` | the top's bench on the base RTL in both grades, and on two drain copies that break the drain-run rule (a low cycle inside a command, a first beat 4 cycles after it is due) |
+| `make bench-sweep` | seeds 1 to 60 of six runs of the top's bench in both grades, with a table of failures by message (a report) |
 
 Sign-off's figures are recorded in `runs/signoff.csv` by a run of their own
 (`signoff run signoff/NAME.toml --record`) once a level passes.
@@ -197,8 +199,8 @@ the placed bank and top netlists with the RTL (the top's with the banks and SRAM
 floorplan and scan check with its bad case, the early constraint checks of both levels in both grades, the
 four-state reset check, the product-rule, SLVT, spare-spread and scan-chain checks, a scan shift
 simulation of the placed bank, the feed points of the top's sign-off configuration against the
-bump array, the bank rehearsal's own bench on the patched and on the base RTL, and the bank's own
-bench on its ports with its bad input. Build products go to `build/`.
+bump array, the bank's bench of record with its two bad inputs, and its rehearsal copy on the
+patched and on the base RTL. Build products go to `build/`.
 
 ## Tools
 
