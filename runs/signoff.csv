@@ -39,13 +39,6 @@ journal_1ghz,setup_slack_ns,0.023501
 journal_1ghz,synth_cells,37916
 journal_1ghz,timed_endpoints,46670
 journal_1ghz,wire_length_um,646895
-journal_bank,bench_commit_latency_max_cycles,6
-journal_bank,bench_drain_latency_max_cycles,19
-journal_bank,bench_drain_latency_mean_cycles,19
-journal_bank,bench_drain_rate_pct,100
-journal_bank,bench_ingress_rate_pct,100
-journal_bank,bench_serve_hold_max_cycles,762
-journal_bank,bench_stall_rate_pct,10.95
 journal_bank,cell_area_um2,1616.98
 journal_bank,core_area_um2,12410.3
 journal_bank,die_area_um2,12410.3
@@ -53,18 +46,11 @@ journal_bank,excepted_endpoints,0
 journal_bank,exceptions,1
 journal_bank,hold_slack_ns,0.010067
 journal_bank,period_ns,1.176
-journal_bank,power_mw,29.8963
+journal_bank,power_mw,29.7248
 journal_bank,setup_slack_ns,0.104981
 journal_bank,synth_cells,7314
 journal_bank,timed_endpoints,9178
 journal_bank,wire_length_um,134285
-journal_bank_1ghz,bench_commit_latency_max_cycles,7
-journal_bank_1ghz,bench_drain_latency_max_cycles,19
-journal_bank_1ghz,bench_drain_latency_mean_cycles,19
-journal_bank_1ghz,bench_drain_rate_pct,100
-journal_bank_1ghz,bench_ingress_rate_pct,100
-journal_bank_1ghz,bench_serve_hold_max_cycles,762
-journal_bank_1ghz,bench_stall_rate_pct,9.86
 journal_bank_1ghz,cell_area_um2,1616.98
 journal_bank_1ghz,core_area_um2,12410.3
 journal_bank_1ghz,die_area_um2,12410.3
@@ -72,18 +58,11 @@ journal_bank_1ghz,excepted_endpoints,0
 journal_bank_1ghz,exceptions,1
 journal_bank_1ghz,hold_slack_ns,0.010067
 journal_bank_1ghz,period_ns,1
-journal_bank_1ghz,power_mw,35.2392
+journal_bank_1ghz,power_mw,34.8889
 journal_bank_1ghz,setup_slack_ns,0.053117
 journal_bank_1ghz,synth_cells,7314
 journal_bank_1ghz,timed_endpoints,9178
 journal_bank_1ghz,wire_length_um,134285
-rehearsal_bank,bench_commit_latency_max_cycles,6
-rehearsal_bank,bench_drain_latency_max_cycles,19
-rehearsal_bank,bench_drain_latency_mean_cycles,19
-rehearsal_bank,bench_drain_rate_pct,100
-rehearsal_bank,bench_ingress_rate_pct,100
-rehearsal_bank,bench_serve_hold_max_cycles,762
-rehearsal_bank,bench_stall_rate_pct,10.95
 rehearsal_bank,cell_area_um2,1616.98
 rehearsal_bank,core_area_um2,12410.3
 rehearsal_bank,die_area_um2,12410.3
@@ -91,18 +70,11 @@ rehearsal_bank,excepted_endpoints,0
 rehearsal_bank,exceptions,1
 rehearsal_bank,hold_slack_ns,0.010067
 rehearsal_bank,period_ns,1.176
-rehearsal_bank,power_mw,29.8964
+rehearsal_bank,power_mw,29.725
 rehearsal_bank,setup_slack_ns,0.104904
 rehearsal_bank,synth_cells,7374
 rehearsal_bank,timed_endpoints,9180
 rehearsal_bank,wire_length_um,134382
-rehearsal_bank_1ghz,bench_commit_latency_max_cycles,7
-rehearsal_bank_1ghz,bench_drain_latency_max_cycles,19
-rehearsal_bank_1ghz,bench_drain_latency_mean_cycles,19
-rehearsal_bank_1ghz,bench_drain_rate_pct,100
-rehearsal_bank_1ghz,bench_ingress_rate_pct,100
-rehearsal_bank_1ghz,bench_serve_hold_max_cycles,762
-rehearsal_bank_1ghz,bench_stall_rate_pct,9.86
 rehearsal_bank_1ghz,cell_area_um2,1616.98
 rehearsal_bank_1ghz,core_area_um2,12410.3
 rehearsal_bank_1ghz,die_area_um2,12410.3
@@ -110,7 +82,7 @@ rehearsal_bank_1ghz,excepted_endpoints,0
 rehearsal_bank_1ghz,exceptions,1
 rehearsal_bank_1ghz,hold_slack_ns,0.010067
 rehearsal_bank_1ghz,period_ns,1
-rehearsal_bank_1ghz,power_mw,35.2394
+rehearsal_bank_1ghz,power_mw,34.8891
 rehearsal_bank_1ghz,setup_slack_ns,0.053057
 rehearsal_bank_1ghz,synth_cells,7374
 rehearsal_bank_1ghz,timed_endpoints,9180
