@@ -17,7 +17,8 @@ the bank alone on its ports against a cycle model) kills each of them. It
 is the bank's design bench, so sign-off counts it at a release too. S-7 is
 open as a miss of the bench. Findings E-1 to E-5 come from the review of
 the plan for metal-only ECOs and are all serious. Findings G-1 to G-5 come
-from the review of the plan for the 1 GHz grade.
+from the review of the plan for the 1 GHz grade, and H-1 to H-5 from the
+review of the plan for release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +391,50 @@ from the review of the plan for the 1 GHz grade.
        mutants in the 850 MHz grade; ``make signoff`` runs every check in
        both.
      - ``make test`` (``ci-function-*``, ``ci-bench-1ghz``)
+   * - H-1
+     - Moving the bank's bench of record moves the bank's power, and with
+       it the top's drop, which had 0.13% to spare at 1 GHz.
+     - serious
+     - The bench of record's ``workload`` run carries a bank's share of the
+       sustained traffic, one sector written and one read every 64 cycles,
+       and sign-off takes the bank's power from it.
+     - ``power`` of the bank in both grades (29.72 and 34.89 mW against
+       29.90 and 35.24 mW, R26), ``ir`` of the top in both grades in the
+       release run
+   * - H-2
+     - The bank rehearsal's change was seen only by an extra bench, which
+       counts neither at a release nor at gate level.
+     - serious
+     - The rehearsal's test ships as a patch of the bench of record, beside
+       its RTL patch.
+     - ``make rehearsal-bank-bench`` and ``rehearsal-bank-bench-bad``,
+       ``mutants`` and ``gatesim`` of both bank rehearsal configurations
+   * - H-3
+     - No run simulated a bank netlist inside the top, and the bank's bench
+       did not check the return latencies that the top is sized on.
+     - serious
+     - Sign-off simulates a hardened block as its RTL at the top, so an own
+       check runs the top's bench on the top's RTL with the bank's routed
+       netlist. The bench of record checks a credit to ``rt_valid`` in 5 or
+       6 cycles and a first beat no earlier than 6 cycles after
+       ``rd_valid``.
+     - ``make check-top-bench-netlist`` and its bad netlist,
+       ``make bank-bench-late-bad``
+   * - H-4
+     - The index's commit bound also judges stall answers. Raising it, or
+       counting from the port edge, would weaken or break other checks.
+     - serious
+     - The drain-run rule has a bound of its own, 28 cycles from the last
+       beat leaving the ingress skid, and the commit bound stays at 24
+       edges.
+     - ``make drain-rule`` and ``drain-rule-bad`` in both grades, the
+       60-seed sweep (R26)
+   * - H-5
+     - An unlocked model can relax the locked checks.
+     - serious
+     - The correction is one commit confined to the drain-run rule, and the
+       release record quotes the model's whole diff.
+     - the release 2.1 record
 
 Surviving mutants
 -----------------

@@ -763,7 +763,8 @@ form way 0 (low and high 128 bits), SRAMs 2 and 3 way 1.
 * The top sends ``rd_valid`` for a stream only while ``rd_ready`` of that
   stream is high. Because ``rd_ready`` comes from a flop and requests are
   registered on entry, a stream holds one active and up to two waiting
-  requests, and ``rd_ready`` is high while at most one is waiting. A slot
+  requests, and ``rd_ready`` is high only while no request waits behind
+  the active one, so a request on its way always finds an entry. A slot
   is read only from the second cycle after its ``cr_valid`` was seen by
   the top.
 * The drain stream reads a beat only against credit. It takes the read
