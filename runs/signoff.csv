@@ -14,7 +14,7 @@ journal,exceptions,7
 journal,hold_slack_ns,0.009483
 journal,max_delays_ns,1.176
 journal,period_ns,1.176
-journal,power_mw,150.136
+journal,power_mw,149.45
 journal,setup_slack_ns,0.109501
 journal,synth_cells,37916
 journal,timed_endpoints,46670
@@ -34,7 +34,7 @@ journal_1ghz,exceptions,7
 journal_1ghz,hold_slack_ns,0.009483
 journal_1ghz,max_delays_ns,1
 journal_1ghz,period_ns,1
-journal_1ghz,power_mw,176.818
+journal_1ghz,power_mw,175.417
 journal_1ghz,setup_slack_ns,0.023501
 journal_1ghz,synth_cells,37916
 journal_1ghz,timed_endpoints,46670
@@ -102,7 +102,7 @@ rehearsal_bank_top,exceptions,7
 rehearsal_bank_top,hold_slack_ns,0.009483
 rehearsal_bank_top,max_delays_ns,1.176
 rehearsal_bank_top,period_ns,1.176
-rehearsal_bank_top,power_mw,150.137
+rehearsal_bank_top,power_mw,149.451
 rehearsal_bank_top,setup_slack_ns,0.109501
 rehearsal_bank_top,synth_cells,37916
 rehearsal_bank_top,timed_endpoints,46670
@@ -122,7 +122,7 @@ rehearsal_bank_top_1ghz,exceptions,7
 rehearsal_bank_top_1ghz,hold_slack_ns,0.009483
 rehearsal_bank_top_1ghz,max_delays_ns,1
 rehearsal_bank_top_1ghz,period_ns,1
-rehearsal_bank_top_1ghz,power_mw,176.818
+rehearsal_bank_top_1ghz,power_mw,175.417
 rehearsal_bank_top_1ghz,setup_slack_ns,0.023501
 rehearsal_bank_top_1ghz,synth_cells,37916
 rehearsal_bank_top_1ghz,timed_endpoints,46670
@@ -142,7 +142,7 @@ rehearsal_revision,exceptions,7
 rehearsal_revision,hold_slack_ns,0.009483
 rehearsal_revision,max_delays_ns,1.176
 rehearsal_revision,period_ns,1.176
-rehearsal_revision,power_mw,150.136
+rehearsal_revision,power_mw,149.45
 rehearsal_revision,setup_slack_ns,0.109501
 rehearsal_revision,synth_cells,38244
 rehearsal_revision,timed_endpoints,46670
@@ -162,7 +162,7 @@ rehearsal_revision_1ghz,exceptions,7
 rehearsal_revision_1ghz,hold_slack_ns,0.009483
 rehearsal_revision_1ghz,max_delays_ns,1
 rehearsal_revision_1ghz,period_ns,1
-rehearsal_revision_1ghz,power_mw,176.818
+rehearsal_revision_1ghz,power_mw,175.417
 rehearsal_revision_1ghz,setup_slack_ns,0.023501
 rehearsal_revision_1ghz,synth_cells,38244
 rehearsal_revision_1ghz,timed_endpoints,46670
