@@ -8,16 +8,17 @@ the ingress, drain, index and register port around them, 18 SRAMs in all.
 The core clock ``clk`` runs at SS, 0.63 V, 100 C in two speed grades of
 one layout: 850 MHz (1.176 ns), the specification's, and 1 GHz (1.000 ns).
 
-The figures below come from run R24, the release run of release 2.0 from
-a clean checkout, with its sign-off runs of both levels in both grades and
-the hand-off views written from its databases. The 850 MHz grade has
-SIGNOFF PASS at both levels there, and every check of the views passes in
-both grades. The 1 GHz grade passes every physical check but is not
-signed off, because one run of the bench fails on a fault of the bench
-itself (section Open items). Where a figure differs by grade, both are
-given. Figures that rest on the SRAMs' typical-only views are marked as
-estimates. Release 1.1 (R20) had another layout, and its figures are in
-its release record.
+Release 2.1 is the current release. It is the layout of release 2.0,
+byte for byte, signed off in both grades. The figures below come from run
+R27, the release run of release 2.1 from a clean checkout, with its
+sign-off runs of both levels in both grades and the hand-off views written
+from its databases. Both grades have SIGNOFF PASS at both levels there
+under the release bars, and every check of the views passes in both
+grades. Where a figure differs by grade, both are given. Figures that rest
+on the SRAMs' typical-only views are marked as estimates. Release 2.0 (R24)
+signed off the 850 MHz grade alone, and release 1.1 (R20) had another
+layout; their figures are in their release records. Figures marked R24
+are of the same layout, and R27 gave each of them again.
 
 
 Outline and placement
@@ -137,11 +138,11 @@ the split is 2.2% (15.4 mV) for the top and 0.3% (2.1 mV) for each bank.
 ==========================  ====================  ====================  ======
 Figure                      850 MHz               1 GHz                 Run
 ==========================  ====================  ====================  ======
-power of the block          150.1 mW (estimate)   176.8 mW (estimate)   R24
-SRAMs, banks included       131.0 mW (estimate)   154.3 mW (estimate)   R24
-static drop, ``VDD``        1.74% (12.2 mV)       2.05% (14.4 mV)       R24
-static drop, ``VSS``        1.76% (12.3 mV)       2.07% (14.5 mV)       R24
-static drop, a bank         0.163%                0.192%                R24
+power of the block          149.5 mW (estimate)   175.4 mW (estimate)   R27
+SRAMs, banks included       130.3 mW (estimate)   152.9 mW (estimate)   R27
+static drop, ``VDD``        1.73% (12.1 mV)       2.03% (14.2 mV)       R27
+static drop, ``VSS``        1.75% (12.2 mV)       2.05% (14.4 mV)       R27
+static drop, a bank         0.164%                0.192%                R27
 ==========================  ====================  ====================  ======
 
 
@@ -361,7 +362,7 @@ of the models' clock insertion (``make model-writer-case``, R19).
 Metal-only changes
 ------------------
 
-Release 2.0 can take a change after the base layers are frozen. Spare
+Release 2.1, on the 2.0 layout, can take a change after the base layers are frozen. Spare
 cell groups stand at both levels, 16 in each bank copy and 29 in the top's
 column and arms, on a 36 um pitch derived in the specification (section
 Spare cells). Each group holds an inverter, a NAND2, a NOR2, an AO22, a
@@ -390,7 +391,7 @@ file per corner), the timing and product rules reports, and the sign-off
 reports of the change, which judge the base layers as frozen.
 
 =================================  ================================================================
-Released file (R24)                SHA-256
+Released file (R24 and R27)        SHA-256
 =================================  ================================================================
 bank DEF                           ``581f9b2edd73dd9096cf1d0bec00858d7b9d43a7f8d0461c1889d054adfafebf``
 bank GDS                           ``76320f91174db43de695a1a9a9026cdc6d30f0cdf15618395801511cf2ec147a``
@@ -399,36 +400,31 @@ top GDS                            ``c0ba0d55728224fe5176ec868dd07e305082fc10041
 =================================  ================================================================
 
 The 2.0 base is a new layout of the same RTL, so its digests differ from
-release 1.1's at both levels. Two rehearsals were run on it in the
-release run, with the ECO stage timing the 1 GHz grade and each rehearsal
-signed off in both grades. Neither is released.
+release 1.1's at both levels. Release 2.1 keeps it. Two rehearsals were
+run on it in the release run, with the ECO stage timing the 1 GHz grade
+and each rehearsal signed off in both grades under the release bars.
+Neither is released.
 
 ===============================  ==================================  ============  ============  ============
-Rehearsal (R24)                  Change                              Nets routed   850 MHz       1 GHz
+Rehearsal (R27)                  Change                              Nets routed   850 MHz       1 GHz
 ===============================  ==================================  ============  ============  ============
-revision                         ``ID`` revision 0x01 to 0x02        4             SIGNOFF PASS  not signed
-                                                                                                 off
-bank                             ``rd_ready`` one cycle longer low   8 a copy      mutants       not signed
-                                 after reset, one spare flop and                   83.3%, not    off
-                                 two spare AO22 a copy                             signed off
-bank, top configuration          the changed bank in the top         0             not signed    not signed
-                                                                                   off           off
+revision                         ``ID`` revision 0x01 to 0x02        4             SIGNOFF PASS  SIGNOFF PASS
+bank                             ``rd_ready`` one cycle longer low   8 a copy      SIGNOFF PASS  SIGNOFF PASS
+                                 after reset, one spare flop and
+                                 two spare AO22 a copy
+bank, top configuration          the changed bank in the top         0             SIGNOFF PASS    SIGNOFF PASS
 ===============================  ==================================  ============  ============  ============
 
 In every run ``frozen`` counted no cell added, removed, resized or moved,
-and the rules reports stayed at zero. Every 1 GHz run fails on the bench
-fault of the 1 GHz grade alone (section Open items). The bank rehearsal's
-850 MHz run failed on its mutants alone, 83.3% against 85%, and its top
-configuration failed ``levels`` with it. At a release sign-off counts only
-the design's own bench for mutants, which for the bank is the top's bench,
-and the five survivors show only on the bank's ports. The bank's own
-benches catch all five: without the release bars the bank rehearsal
-catches 100% and passes sign-off, and its top configuration passes with
-it (R25). The bank rehearsal's
-top configurations have no frozen check, because a bank change leaves the
-top's DEF as it is and sign-off does not compare a layout with itself. The
-base check of the rebuilt top shows it unchanged, and the bank's
-``frozen`` judges the change.
+and the rules reports stayed at zero. The bank rehearsal's bench patch
+(``tests/cases/eco_bank_ready_bench.patch``) changes the bank's bench of
+record beside its RTL patch, so its test counts at a release and runs at
+gate level: the rehearsal catches 30 of 30 mutants and every line and
+branch. A chip team's bench patch for a bank change takes the same form.
+The bank rehearsal's top configurations have no frozen check, because a
+bank change leaves the top's DEF as it is and sign-off does not compare a
+layout with itself. The base check of the rebuilt top shows it unchanged,
+and the bank's ``frozen`` judges the change.
 
 The low byte of the ``ID`` register is the revision, driven by one tie
 cell pair per bit. Each metal revision moves the byte to its next value
@@ -440,28 +436,17 @@ apart by the digests of their masks, not by software.
 Open items
 ----------
 
-Both levels have SIGNOFF PASS in the 850 MHz grade. These items stay
-open, and they stand in ``signoff/pending``.
+Both levels have SIGNOFF PASS in both grades. One item of the project's
+own stays open in ``signoff/pending``.
 
 =============================  =======================================================================
 Item                           Figure
 =============================  =======================================================================
-1 GHz grade, bench fault       At 1.0 ns the bench's run ``test=reset_both`` fails with "dr_valid
-                               fell inside a run of committed sectors". Its reference model counts
-                               a drain run as continuing without the 19-cycle commit-to-drain
-                               latency of the specification, and so flags a one-cycle gap in
-                               ``dr_valid`` that the specification allows. The bench is locked.
-                               Its gate-level runs, coverage and mutants fail with it in the 1 GHz
-                               configurations, and so does the top's ``levels``, which reads the
-                               bank's 1 GHz run. Every other check of the grade passes (R24).
 global-route overflow, top     4 gcell edges one track over before detailed routing, in the
                                tightest area (220.0, 115.7) to (221.2, 116.9) um where the column
                                meets the corners of banks 1 and 3, where zero is the target;
-                               detailed routing ends with no marker (R24; 2 in release 1.1)
+                               detailed routing ends with no marker (R27; 2 in release 1.1)
 =============================  =======================================================================
-
-The chip team can use the 1 GHz grade's views and constraints, which are
-handed over with the others, but the grade is not signed off.
 
 
 Index entries

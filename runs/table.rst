@@ -46,11 +46,13 @@ R24  journal_bank  release           0 (+105.0)  0         10.1       n/a       
 R24  journal       release           0 (+109.5)  0         9.5        4         0      8,028       r24_release_2_0.rst
 R25  journal_bank  release           0 (+105.0)  0         10.1       n/a       0      1,617       r25_bank_bench.rst
 R26  journal_bank  sign-off          0 (+105.0)  0         10.1       n/a       0      1,617       r26_drain_rule_bank_bench.rst
+R27  journal_bank  release           0 (+105.0)  0         10.1       n/a       0      1,617       r27_release_2_1.rst
+R27  journal       release           0 (+109.5)  0         9.5        4         0      8,028       r27_release_2_1.rst
 ===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 
 The DRC count of a sign-off row is the sign-off deck's markers in rules that stock blocks do
 not break, and that of a layout row the router's own markers. Hold is at FF. From R11 on, the
 routed stage figures time the open extractor's SPEF and agree with sign-off's within 1 ps
 (R11); earlier layout rows of the top read setup 30 to 50 ps worse than sign-off. R22 and R23
-rows are at the 1 GHz grade (1.000 ns), R24's to R26's at 850 MHz, and all earlier rows at 850 MHz
-(1.176 ns). The other grade's figures of R23 and R24 are in their records.
+rows are at the 1 GHz grade (1.000 ns), R24's to R27's at 850 MHz, and all earlier rows at 850 MHz
+(1.176 ns). The other grade's figures of R23, R24 and R27 are in their records.

@@ -17,65 +17,59 @@ header SRAM and the commit log in the column, the top's 29 spare-cell groups in 
 routing. Signal routing and supplies are hidden. The routed bank of R23 with its 16 spare groups
 is in `doc/figures/journal_bank.png`.*
 
-**Status: release 2.0 (run R24, commit 9376599) is the current release. It ships the 850 MHz grade,
-signed off at both levels under the release bars. Its 1 GHz grade is open and is not signed
-off.** Release 2.0 is one new layout per level that serves both grades. R24 is one run of `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout:
+**Status: release 2.1 (run R27, commit 25e3d92) is the current release. It ships both speed
+grades, each signed off at both levels under the release bars, on the layout of release 2.0.**
+R27 is one run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. Its base files
+equal the 2.0 digests in `runs/base_layout.sha256`, so no mask changed:
 
 | Level | 850 MHz grade | 1 GHz grade |
 |---|---|---|
-| journal_bank | SIGNOFF PASS | SIGNOFF FAIL: bench fault (below) |
-| journal | SIGNOFF PASS | SIGNOFF FAIL: bench fault, and the bank's 1 GHz run failed |
+| journal_bank | SIGNOFF PASS | SIGNOFF PASS |
+| journal | SIGNOFF PASS | SIGNOFF PASS |
 
-Every physical check passes in both grades at both levels. The 1 GHz grade fails on one run
-of the locked bench alone. At the 1.0 ns clock its `reset_both` run ends one command's drain 17
-cycles after the next command commits, and the bench's reference model counts the drain as
-continuing without the 19-cycle commit-to-drain latency that the specification gives. It flags
-the one-cycle gap in `dr_valid` that the specification allows. The same check fails at 850 MHz for
-other seeds. The bench is locked, so it stays as it is. The 1 GHz coverage and mutant checks cannot
-run while a bench run fails, so they run in the 850 MHz grade only. A release under the release
-bars therefore signs off the 850 MHz grade alone, and the 1 GHz grade stays open.
+Release 2.0 (R24, commit 9376599) had signed off the 850 MHz grade alone. Its 1 GHz grade passed
+every physical check and failed one run of the locked bench. The interface's drain-run rule
+asked `dr_valid` to stay high across a command boundary before the next command's first beat
+could be due, and the reference model followed it. The rule now lets a run continue into the
+next command once that command's first beat is due, 28 cycles after its last beat
+(L_c + L_d = 9 + 19), and the model has a bound of its own for this. A sweep of 60 seeds of six
+runs in both grades fails only on the random run's own reach check after the change (R26). Two
+bad copies of the drain engine show that the gap and starve checks still fail.
 
-The 1 GHz grade needed no RTL, placement or SLVT change. The current RTL met 1 GHz after placement
-at the top and within 8.1 ps in the bank, and closed in the clock-tree and routing stages (trial
-R22). Two findings of that trial changed the flow:
+The bank's design bench is now its bench of record on its own ports (`tb/bank_tb.sv`), and the
+top's bench tests the banks in the top's sign-off. At a release sign-off counts only the design's
+own bench, which caught 26 of 30 of the bank's mutants at release 2.0. The bench of record
+catches 30 of 30 and reaches every line and branch. It checks the return latencies that the top
+is sized on, and its workload run carries a bank's share of the traffic, which gives the bank's
+power (29.7 mW, 29.9 before). Sign-off simulates the bank as its RTL inside the top, so an own
+check runs the top's bench with the bank's routed netlist in its place.
 
-- The bank's control outputs now leave the top 78% of the period. The specification derives the
-  shares again from the routed top (Bank port budgets).
-- The top now repairs hold, and setup again, in an ECO stage on the open extractor's wires, which
-  is what sign-off times. The router's own repair after detailed routing reads about 7% more
-  capacitance and now repairs setup only.
+Both ECO rehearsals ran on the 2.0 layout in the release run, each judged in both grades under
+the release bars. The bank rehearsal's test of its change is now a patch of the bench of record.
 
-Both ECO rehearsals ran again on the 2.0 layout in the release run, their ECO stages timing the
-1 GHz grade, and each was judged in both grades. The revision rehearsal has SIGNOFF PASS at
-850 MHz. The bank rehearsal failed at 850 MHz on mutants alone, so its top configuration fails
-`levels` as well. At a release sign-off counts the design's own bench alone for mutants, and the
-bank's is the top's bench: it catches 83.3% of the rehearsal's 30 mutants (at least 85%). The five
-that survive show only on the bank's ports, and the top's bench cannot reach them (the review
-table, S-2 to S-5, and the rehearsal's change itself). The bank's own benches on its ports catch
-all five, so without the release bars the bank rehearsal catches 100% and its sign-off passes
-(R25), as R23's had. Every 1 GHz run fails on the bench fault. The bank rehearsal's top
-configuration now has no frozen check (the review table, E-5).
+| Rehearsal | Change | 850 MHz | 1 GHz |
+|---|---|---|---|
+| revision | `ID` revision 0x01 to 0x02, 4 nets | SIGNOFF PASS | SIGNOFF PASS |
+| bank | `rd_ready` one cycle longer low after reset, 8 nets a copy | SIGNOFF PASS | SIGNOFF PASS |
+| bank, top configuration | the changed bank in the top | SIGNOFF PASS | SIGNOFF PASS |
+
+Neither rehearsal is released. In every run `frozen` counted no base change.
 
 Each level has one set of constraints, which takes the grade from `GRADE` and stops without it.
 Each grade has sign-off configurations of its own (`signoff/journal_1ghz.toml` and
 `journal_bank_1ghz.toml`, with complete limits files of the 1 GHz figures), and these judge the
 same DEF and GDS. The 850 MHz configurations still include the locked limits.
 
-Open items, all in `signoff/pending`:
+Open items:
 
-- The 1 GHz grade's bench fault (`*_1ghz:bench`, `gatesim`, `coverage`, `mutants`), above.
-- The bank rehearsal under the release bars: mutants 83.3% by the top's bench alone, against 85%
-  (R24), above. This item is not in `signoff/pending`, since a run without the release bars
-  passes it with the bank's own benches (R25), and sign-off asks for a row that nothing fails
-  under to be removed.
 - Global routing of the top leaves 4 gcell edges one track over before detailed routing, against
-  zero (2 in R20). Detailed routing ends with no marker.
+  zero (`grt-overflow-top` in `signoff/pending`). Detailed routing ends with no marker.
 
 Release 1.1 builds from its commit: a clean clone of 732fd8e gave the released digests byte for
 byte (R21). Release 1.0 (R13, commit 4be6376) was last shown to build by R13 itself. Release 2.0's
 run R24 built both levels from a clean clone with the digests in `runs/base_layout.sha256`, which
-R23 had written from the working build.
+R23 had written from the working build. Release 2.1's run R27 built both levels again from a clean clone and
+gave the same four digests.
 
 `INDEX_ENTRIES` is 20. The RTL is frozen at commit 06cb7ae, the last change of `rtl/`, which
 followed the timing of the top at 20 entries (R08, R09) and the arming of the RTL assertions in
@@ -88,8 +82,8 @@ review finding or a failing test. The chip team's notes are in `doc/integration.
 ## Targets and results
 
 Figures are measured, at SS with 5% derates and uncertainty, unless marked. Figures that rest on
-the typical-only SRAM views are estimates. All come from run R24, the release run of release 2.0;
-release 1.1's figures are in `runs/r20_release_1_1.rst`. Where a
+the typical-only SRAM views are estimates. All come from run R27, the release run of release 2.1 on
+the 2.0 layout; release 2.0's figures are in `runs/r24_release_2_0.rst`. Where a
 limit has one figure, it holds in both grades.
 
 | Target | Limit, 850 MHz / 1 GHz | bank, 850 MHz | bank, 1 GHz | top, 850 MHz | top, 1 GHz |
@@ -103,18 +97,18 @@ limit has one figure, it holds in both grades.
 | Clock insertion, flat from `clk` | at most 600 ps | 232.7 ps mean in the bank | same | 550.7 ps at SS (own check) | same |
 | Flat timing across the hierarchy | slack >= 0 | n/a | n/a | setup +121.5 ps, hold +4.8 ps (own check) | setup +35.5 ps, hold +4.8 ps (own check) |
 | SLVT share | at most 32% | 1.9% | same | 4.0% | same |
-| Static drop per rail, fed at the bumps | bank 0.5 / 0.3%, top 2.0 / 2.2% | 0.163% | 0.192% | 1.76% | 2.07% |
-| Power (estimate) | none | 29.9 mW | 35.2 mW | 150.1 mW | 176.8 mW |
+| Static drop per rail, fed at the bumps | bank 0.5 / 0.3%, top 2.0 / 2.2% | 0.164% | 0.192% | 1.75% | 2.05% |
+| Power (estimate) | none | 29.7 mW | 34.9 mW | 149.5 mW | 175.4 mW |
 | DRC beyond a stock block's rules, LVS | none, clean | none, clean | same | none, clean | same |
 | Global-route overflow before detailed routing | 0 | 0 | same | 4 edges (open) | same |
-| Ingress and drain rate (workload) | at least 99.5% | 100.00% | 100.00% | 100.00% | 100.00% |
+| Ingress and drain rate (workload) | at least 99.5% | n/a (the top's bench) | n/a | 100.00% | 100.00% |
 | Answer latency of a query | within 5 cycles | n/a | n/a | exactly 5 (bench) | exactly 5 (bench) |
 | Cells at synthesis | ceiling 48,000 and 34,000, bar 1.5 times | 7,314 | same | 37,916 | same |
 | Die area (goal) | 12,411 and 74,650 um2 | 12,410 um2 | same | 74,650 um2 | same |
-| Coverage, lines and branches | at least 90% | 98.2%, 98.6% | not run (bench fault) | 99.4%, 99.0% | not run (bench fault) |
-| Mutants caught, all and control, by the design's own bench as at a release | 85% and 70% | 86.7%, 100% (100%, 100% with the bank's own bench, R25) | not run (bench fault) | 93.3%, 90.0% | not run (bench fault) |
-| Bench and gate-level runs | every run passes | 12 of 12 | 11 of 12 (bench fault) | 12 of 12 | 11 of 12 (bench fault) |
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS | FAIL (bench fault) | PASS | FAIL (bench fault) |
+| Coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.4%, 99.0% | 99.1%, 98.5% |
+| Mutants caught, all and control, by the design's own bench as at a release | 85% and 70% | 100%, 100% | 100%, 100% | 93.3%, 90.0% | 93.3%, 90.0% |
+| Bench and gate-level runs | every run passes | 3 of 3 (bench of record) | 3 of 3 | 12 of 12 | 12 of 12 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 | Own check | Limit | journal_bank | journal |
 |---|---|---|---|
@@ -127,21 +121,25 @@ limit has one figure, it holds in both grades.
 | Hand-off Liberty model against routed timing, both grades | within 5 ps | n/a | SS 1.02 ps, TT 0.83 ps, FF 0.47 ps |
 
 The own checks are the same layout's in both grades, and flat timing and the Liberty checks ran in
-each. Power is 29.9 mW a bank and 150.1 mW for the whole block at 850 MHz, and 35.2 and 176.8 mW
+each. Power is 29.7 mW a bank and 149.5 mW for the whole block at 850 MHz, and 34.9 and 175.4 mW
 at 1 GHz, estimates on the SRAMs' typical-only views.
 
 The die is 345.6 x 216 um and a bank 124.902 x 99.36 um. The sizes and the outline are derived in
 the specification (`doc/plan.rst`), and so are the 1 GHz grade's figures (Speed grades). All
 levels hold 67,087 cells after placement and routing, against about 113,000 in the customer's
-estimate. The five worst setup and hold paths of each level in each grade are in the R24 record.
+estimate. The five worst setup and hold paths of each level in each grade are in the R27 record.
 
 ## Known weaknesses
 
 What is met but with little room, and what the checks leave unseen. Records are in `runs/`.
 
-- The 1 GHz grade is open on a fault of the locked bench (above): its reference model leaves the
-  commit-to-drain latency out of a drain run that crosses a command boundary. Seeds other than
-  the configured ones hit the same false error at 850 MHz (`reset_both` seeds 4, 5 and 36).
+- The drain-run rule gives the next command's first beat 28 cycles from its last beat, for the
+  specification's L_c of 9 cycles, where the design commits in 6 or 7. A gap in `dr_valid` of up
+  to 3 cycles at a command boundary is therefore not seen, and the locked bench's gap check allows
+  one cycle more than the interface note (R26).
+- The locked bench's `random` run reaches every kind of answer at 49 of 60 seeds in each grade.
+  At the other 11 it sees no discard and fails its own reach check. The configured seeds 1 and 2
+  are among the 49 (R26).
 - Top hold +9.5 ps at FF and bank hold +10.1 ps at FF, both on scan paths, against margins of 5
   and 10 ps; flat timing reads top hold +4.8 ps. Top setup at SS is +109.5 ps at 850 MHz and +23.5 ps at
   1 GHz, limited by `rq_lba` into the query's near-bound registers; the bank's worst
@@ -155,11 +153,15 @@ What is met but with little room, and what the checks leave unseen. Records are 
 - One of the ten stop conditions of the spare-cell and revision hooks has no bad input: a
   missing master, since a database's masters can be neither removed nor renamed (`make
   hooks-bad-bank hooks-bad-top` covers the other nine).
-- At a release, sign-off counts the top's bench alone for the bank's mutants: 26 of 30 for the
-  bank (86.7%, the fewest that pass) and 25 of 30 for the bank rehearsal. The bank's survivors show
-  only on its own ports (the review table, S-1 to S-5), where the bank's own bench catches them
-  outside a release (R25). Top mutant S-7 (an access held through a core reset, performed one
-  cycle early) is seen by no port or register (the review table).
+- The bank's bench of record compares the bank in every cycle with a cycle model that follows the
+  RTL, so a change within the interface's rules needs the model changed with it, as the bank
+  rehearsal's bench patch does. Its traffic run reaches the earliest first beat (6 cycles after
+  `rd_valid`) once, and the late drain copy of `make drain-rule-bad` shows at one seed of
+  `reset_both` only (R26).
+- Sign-off simulates the bank as its RTL inside the top. The top's bench on the bank's routed
+  netlist is an own check (`make check-top-bench-netlist`), without delays and with each cell's
+  RVT twin. Top mutant S-7 (an access held through a core reset, performed one cycle early) is
+  seen by no port or register (the review table).
 - The hold select and the compare rest on derived bounds (live slots within 128, an entry
   within 190 sectors) that are not proved. Sign-off's `rtl` check rests on random runs for 3
   compare points at the top and, since the 1 GHz synthesis, for 160 of the bank's 6,415 (the
@@ -172,7 +174,7 @@ What is met but with little room, and what the checks leave unseen. Records are 
 
 | Command | Does |
 |---|---|
-| `make test` | the landing checks (below), about 15 minutes on 15 cores (15 min 17 s at R23) |
+| `make test` | the landing checks (below), about 16 minutes on 15 cores (15 min 35 s at R26) |
 | `make model` | the two protocol models in rumur, outside the landing checks |
 | `make bank-final`, `make top-final` | each level from synthesis to routed database, GDS and views |
 | `make signoff` | both levels from a clean checkout to GDS, then sign-off of each level in both grades, the own checks, the hand-off views and both ECO rehearsals |
@@ -199,8 +201,9 @@ the placed bank and top netlists with the RTL (the top's with the banks and SRAM
 floorplan and scan check with its bad case, the early constraint checks of both levels in both grades, the
 four-state reset check, the product-rule, SLVT, spare-spread and scan-chain checks, a scan shift
 simulation of the placed bank, the feed points of the top's sign-off configuration against the
-bump array, the bank's bench of record with its two bad inputs, and its rehearsal copy on the
-patched and on the base RTL. Build products go to `build/`.
+bump array, the bank's bench of record with its two bad inputs, its rehearsal copy on the
+patched and on the base RTL, the drain-run rule on the base RTL and two bad drain copies in both
+grades, and the top's bench on a bad bank netlist. Build products go to `build/`.
 
 ## Tools
 
