@@ -44,3 +44,10 @@ vars = { GRADE = "850mhz" }
 name = "shift"
 sdc = ["constraints/journal.sdc"]
 vars = { GRADE = "850mhz" }
+
+# POWER GOAL (release 3.0)
+# Sign-off's power on the workload run, at least 20% below release 2.1's 149.45 mW (run R27),
+# written before any change of the design and not moved since.
+[[goal]]
+figure = "power_mw"
+max = 119.56

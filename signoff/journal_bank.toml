@@ -80,3 +80,10 @@ vars = { GRADE = "850mhz" }
 name = "shift"
 sdc = ["constraints/journal_bank.sdc"]
 vars = { GRADE = "850mhz" }
+
+# POWER GOAL (release 3.0)
+# Sign-off's power on the workload run, at least 20% below release 2.1's 29.72 mW (run R27),
+# written before any change of the design and not moved since.
+[[goal]]
+figure = "power_mw"
+max = 23.78

@@ -81,3 +81,10 @@ vars = { GRADE = "1ghz" }
 name = "shift"
 sdc = ["constraints/journal_bank.sdc"]
 vars = { GRADE = "1ghz" }
+
+# POWER GOAL (release 3.0)
+# Sign-off's power on the workload run, at least 20% below release 2.1's 34.89 mW (run R27),
+# written before any change of the design and not moved since.
+[[goal]]
+figure = "power_mw"
+max = 27.91
