@@ -313,7 +313,8 @@ slots in four ``fakeram_256x128`` macros (16 KiB).
   register per stream. A bank therefore has two CRC data networks and
   three CRC states, where the architecture plan counted three engines.
 * Clock gates sit on the input data, write skid, write data and
-  ``rt_data`` registers, forced on by the reset. The internal reset is the
+  ``rt_data`` registers, forced on by the reset, and in each SRAM wrapper
+  on the macro and its read register. The internal reset is the
   ``rst_n`` pin delayed by one cycle, and only the three input valid
   flops clear on the pin itself.
 * Credit. Each ``rd_credit`` cycle gives the drain stream one beat. A
@@ -342,10 +343,11 @@ The commit log takes the append first, then the drain read, then the
 register read. At the bank request mux the drain goes before the serve,
 and a bank stream is not offered again for 2 cycles after a request.
 
-The SRAM wrappers register the macro output every cycle, so the data is
-valid for exactly one cycle. A read launched from the caller's flops at
+The SRAM wrappers register the macro output in the cycle after a read and
+hold it until the next read. A read launched from the caller's flops at
 edge e is sampled by the macro at edge e+1 and is on ``rdata`` in the cycle
-after edge e+2. A read granted in cycle t has its data in cycle t+3.
+after edge e+2. A read granted in cycle t has its data in cycle t+3. Each
+macro is clocked only in cycles where it is enabled (Power recovery).
 
 Drain FIFO
 ~~~~~~~~~~
@@ -977,6 +979,82 @@ Sign-off's drop check on the routed layout gave 1.53% on VDD (10.7 mV at the hea
 the banks no power, so the banks' own drop is the solve's 0.97% and 0.99%. Sign-off reads the
 rails and the SRAMs harder than the solve: the cells beside the header SRAM drop 9.6 mV there,
 most of it in the rail stacks.
+
+Power recovery
+--------------
+
+Release 3.0 cuts sign-off's power (``power_mw``, the workload run on the final netlist) by at
+least 20% against release 2.1 (run R27) at each level and in each grade, on the same locked
+bench. The goals are 23.78 and 27.91 mW a bank and 119.56 and 140.33 mW for the block at
+850 MHz and 1 GHz, and stand as a ``[[goal]]`` in each sign-off configuration. At the top the
+figure counts the four banks with their own runs' power, so a bank's saving shows at both
+levels.
+
+Breakdown
+~~~~~~~~~
+
+The tables below come from R27's reports. Sign-off's ``macro_power_mw`` holds the stated
+power of each SRAM (4.0 mW for a 256x128 and 2.5 mW for a 256x64 at 850 MHz, 4.71 and 2.95 mW
+at 1 GHz) and the energy that the SRAM views charge, and at the top also the banks. The views
+charge 1.345 pJ on every clock edge whether the macro is enabled or not, so each macro draws
+2.3 mW of internal power while it is enabled in 1% to 25% of the cycles. That energy is 9.2 mW
+of a bank's 29.7 mW. The standard cells are 3.9 mW a bank and 19.2 mW in the top's own logic.
+
+.. include:: power_r27.rst
+
+Registers clocked in cycles where they load nothing that is used:
+
+* The SRAM wrappers' read registers (512 flops a bank, 192 at the top) load the macro output
+  every cycle, and the data is used only in the cycle after a read. A bank's read registers
+  draw 0.79 mW, and the leaf buffers that clock them a share of the tree's 0.68 mW.
+* The index entries (``u_query.g_entry``, 103 flops each, 2.0 mW in all) load on an alloc or
+  a shrink through a multiplexer and are clocked every cycle. Their enables are decoded in the
+  same cycle, so a gate would need its enable a cycle earlier.
+* The query pipeline's data stages (``u_query.u_pipeline``, 1.2 mW) load every cycle and are
+  qualified by their valid bits. The first stage's enable is the ``rq_valid`` port itself.
+
+Measures
+~~~~~~~~
+
+We take the measures in the order of their gain. Expected gains are at 850 MHz, from the
+tables above, with the 1 GHz figure in parentheses.
+
+=====================================================  ======================  ========================
+Measure                                                Breakdown line          Expected gain (mW)
+=====================================================  ======================  ========================
+Each SRAM's clock gated off in cycles without access   SRAMs, internal         6.96 a bank (8.18),
+(``u_macro_gate`` in both wrappers)                                            4.22 at the top's own
+                                                                               two (4.96)
+Read registers loaded only after a read                registers ``u_sramN``   about 0.7 a bank (0.8),
+(``u_read_gate`` in both wrappers)                     and their leaves        0.2 at the top
+Index entries gated on their enables                   ``u_query.g_entry``     up to 1.5, not taken
+Query pipeline stages gated on their valid bits        ``u_query.u_pipeline``  up to 0.4, not taken
+Clock tree and sizing down                             clock tree buffers,     judged on a routed trial
+                                                       repair buffers
+=====================================================  ======================  ========================
+
+With the first two, a bank comes to about 22.1 mW (26.0 at 1 GHz) and the block to about
+114.6 mW (134.5), inside the goals by 1.7 and 5.0 mW (1.9 and 5.8). The index entries and the
+query pipeline are left out while the goals are met: their enables come from the same cycle or
+from a port, and a gate's enable must come from a register. Threshold-voltage swaps are left
+out, since most cells are already RVT and leakage at the power corner is 0.5 mW a bank.
+
+Each measure is judged by sign-off's power check on a routed trial of its level, with its own
+output folder, since the flow's own power runs every gated branch at the clock's rate and
+takes leakage at SS. The saving of the SRAM clock gates rests on the views' clock energy per
+edge and is an estimate, as are all figures that rest on the typical-only SRAM views.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each wrapper gates its macro's clock with ``ce``, which is a register in every caller, and
+its read register's clock with ``read_done``, a register of ``ce & ~we``. Both gates open with
+``scan_en``, so shift clocks every flop and SRAM. A macro whose clock stops keeps its last
+output, and the read register holds the last word read until the next read.
+
+The gate of a macro drives only its clock pin. The flow removes the tree buffer that the tree
+builder puts on that net and sizes the gate to ICGx5, since the x1 cell of the RTL gave the
+pin 380 ps of slew at SS and a clock 110 ps behind the registers.
 
 Product rules
 -------------
