@@ -337,6 +337,7 @@ module journal #(
   top_header_port u_header_port (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .write_valid    (header_write_valid),
     .write_addr     (header_write_addr),
     .write_data     (header_write_data),
@@ -358,6 +359,7 @@ module journal #(
   top_log_port u_log_port (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .write_valid    (log_write_valid),
     .write_addr     (log_write_addr),
     .write_data     (log_write_data),

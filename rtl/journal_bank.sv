@@ -163,6 +163,7 @@ module journal_bank (
   // SRAMS
   sram_256x128 u_sram0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce[0]),
     .we    (ram_we[0]),
     .addr  (ram_address[0]),
@@ -172,6 +173,7 @@ module journal_bank (
 
   sram_256x128 u_sram1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce[0]),
     .we    (ram_we[0]),
     .addr  (ram_address[0]),
@@ -181,6 +183,7 @@ module journal_bank (
 
   sram_256x128 u_sram2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce[1]),
     .we    (ram_we[1]),
     .addr  (ram_address[1]),
@@ -190,6 +193,7 @@ module journal_bank (
 
   sram_256x128 u_sram3 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce[1]),
     .we    (ram_we[1]),
     .addr  (ram_address[1]),

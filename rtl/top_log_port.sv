@@ -2,6 +2,7 @@
 module top_log_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic [7:0]  write_addr,
@@ -53,6 +54,7 @@ module top_log_port (
 
   sram_256x64 u_sram (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (sram_ce),
     .we    (sram_we),
     .addr  (sram_addr),
