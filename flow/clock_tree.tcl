@@ -156,6 +156,7 @@ proc clear_trunk_pins {} {
     puts "cells on trunk nets moved clear of the M5 straps: [llength $moved]"
 }
 
+source $::env(PROJECT_DIR)/flow/macro_clock_gates.tcl
 clear_trunk_pins
 
 # PORT BUFFERS

@@ -157,7 +157,7 @@ bank_stage = $(bank_backend) $(2) > $(BANK)/$(1).log 2>&1 || { grep -E "Error|ER
 
 # clock tree
 $(BANK)/cts.stamp: $(BANK)/3_place.odb FORCE
-	@$(STAMP) $@ $(BANK)/3_place.odb $(BANK_BACKEND) flow/clock_tree.tcl constraints/journal_bank.sdc -- $(TOOL_THREADS) $(LAYOUT_GRADE)
+	@$(STAMP) $@ $(BANK)/3_place.odb $(BANK_BACKEND) flow/clock_tree.tcl flow/macro_clock_gates.tcl constraints/journal_bank.sdc -- $(TOOL_THREADS) $(LAYOUT_GRADE)
 
 $(BANK)/4_cts.odb: $(BANK)/cts.stamp
 	rm -f $(BANK)/4_cts.*

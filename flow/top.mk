@@ -35,7 +35,7 @@ top_stage = $(top_backend) $(2) > $(TOP)/$(1).log 2>&1 || { grep -E "Error|ERROR
 
 # clock tree
 $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_BACKEND) flow/top_cts_setup.tcl flow/top_clock_tree.tcl \
+	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_BACKEND) flow/top_cts_setup.tcl flow/top_clock_tree.tcl flow/macro_clock_gates.tcl \
 		constraints/journal.sdc $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB) -- $(TOOL_THREADS) $(LAYOUT_GRADE)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp

@@ -1,68 +1,6 @@
 set block [ord::get_db_block]
 
-# SRAM CLOCKS
-# Each SRAM joins the leaf net whose nearest register lies closest to its clock pin, so that it
-# is clocked with the registers that feed it and read it.
-proc centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc clock_of {net} {
-    while {$net ne "NULL"} {
-        foreach term [$net getBTerms] {
-            return [$term getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm A]
-        }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
-
-foreach entry $::top_sram_clocks {
-    lassign $entry name clock
-    set pin [[$block findInst $name] findITerm clk]
-    lassign [centre [$pin getBBox]] x y
-    set best ""
-    set best_distance ""
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf* [$inst getName]]} continue
-        set leaf [[$inst getFirstOutput] getNet]
-        if {[clock_of $leaf] ne $clock} continue
-        foreach sink [$leaf getITerms] {
-            if {![$sink isInputSignal]} continue
-            lassign [centre [[$sink getInst] getBBox]] sink_x sink_y
-            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf of $clock for $name"
-    }
-    $pin connect $best
-
-    # The SRAM's clock pin and its wire would slow the edges of the leaf's registers, so it
-    # gets a buffer of its own beside the pin, kept out of later repairs.
-    set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $name/clk] \
-        -location [list [expr {[ord::dbu_to_microns $x] - 4.0}] [ord::dbu_to_microns $y]] \
-        -buffer_name clkbuf_sram -net_name clknet_sram]
-    set_dont_touch $buffer
-    puts [format "clock tree: %s/clk on %s, %.1f um away, through %s" $name [$best getName] \
-        [ord::dbu_to_microns $best_distance] [get_full_name $buffer]]
-}
+source $::env(PROJECT_DIR)/flow/macro_clock_gates.tcl
 
 # CLOCK GATES BESIDE THEIR TREES
 # The tree builder may leave a gate far from the root cell of the tree behind it. Its x1 output
@@ -78,6 +16,7 @@ foreach inst [$block getInsts] {
     set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1} continue
     set root [[lindex $loads 0] getInst]
+    if {[[$root getMaster] isBlock]} continue
     lassign [$inst getLocation] gate_x gate_y
     lassign [$root getLocation] root_x root_y
     set distance [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]
