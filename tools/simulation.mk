@@ -43,3 +43,13 @@ top_bench_sweep = ( mkdir -p $(1)/logs && xargs -P $(2) -L 1 sh -c '$(1)/obj/ben
 bank_bench_of_record = ( mkdir -p $(3) && printf '%s\n' $(addprefix $(1)/,$(BANK_SOURCES) rtl/models/fakeram_256x128.sv) > $(3)/files.f \
 	&& printf '%s\n' $(KIT_CELL_MODELS) $(2) >> $(3)/files.f \
 	&& $(POPPY) sim -f $(3)/files.f --top bank_tb +test=$(4) +seed=$(5) +period_ns=1.176 > $(3)/$(4).log 2>&1 )
+
+# WRAPPER BENCH
+# $(call wrapper_bench,DIR,OUTPUT_DIR) runs tests/cases/sram_wrapper_tb.sv on the two SRAM wrappers, their
+# clock gate and macro models under DIR (a bad copy, or . for the base) with the kit's cells, and keeps its
+# log in OUTPUT_DIR/run.log.
+WRAPPER_BENCH_RTL = rtl/clock_gate.sv rtl/sram_256x128.sv rtl/sram_256x64.sv rtl/models/fakeram_256x128.sv \
+	rtl/models/fakeram_256x64.sv
+wrapper_bench = ( mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(WRAPPER_BENCH_RTL)) > $(2)/files.f \
+	&& printf '%s\n' $(KIT_CELL_MODELS) tests/cases/sram_wrapper_tb.sv >> $(2)/files.f \
+	&& $(POPPY) sim -f $(2)/files.f --top sram_wrapper_tb +seed=1 > $(2)/run.log 2>&1 )
