@@ -16,7 +16,7 @@ SIGNOFF_FLAGS ?=
 # LANDING CHECKS
 CI_STEPS = ci-lock ci-feed-points ci-function-top ci-function-bank ci-bench-1ghz ci-bank-place ci-equivalence ci-floorplan \
 	floorplan-check-bad ci-early-bank ci-top-synth ci-early-top ci-grade ci-xcheck ci-checks ci-scan-bank ci-rehearsal-bench ci-bank-bench \
-	ci-drain-rule
+	ci-wrapper-bench ci-drain-rule
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -165,6 +165,51 @@ bank-bench-late-bad: tb/bank_tb.sv tests/cases/bank_late_return_bad.sed
 
 ci-bank-bench:
 	$(MAKE) --no-print-directory bank-bench bank-bench-bad bank-bench-late-bad
+
+# WRAPPER BENCH
+# The SRAM wrappers' own bench (tests/cases/sram_wrapper_tb.sv) checks what the bank's and top's ports do not
+# show: rdata loads only in the cycle after a read and holds until the next read's data, and the macro's clock
+# rises only at edges where ce is high, or at every edge with scan_en high. It passes on the base RTL, and fails
+# in both wrappers on a copy whose read_done takes ~we alone (tests/cases/wrapper_read_after_write_bad.sed), so
+# that rdata reloads after a write, and on one whose macro clock gate is always enabled
+# (tests/cases/wrapper_macro_open_bad.sed).
+.PHONY: wrapper-bench wrapper-bench-bad ci-wrapper-bench
+WRAPPER_BENCH_DIR = build/wrapper_bench
+WRAPPER_BENCH_WRAPPERS = sram_256x128 sram_256x64
+WRAPPER_BENCH_ERROR_read_after_write = rdata changed at edge [0-9]+ \(idle\) without a read's data due
+WRAPPER_BENCH_ERROR_macro_open = the macro clock rose at an edge with ce low and scan_en low
+
+wrapper-bench: tests/cases/sram_wrapper_tb.sv
+	rm -rf $(WRAPPER_BENCH_DIR)/base
+	$(call wrapper_bench,.,$(WRAPPER_BENCH_DIR)/base) || { tail -5 $(WRAPPER_BENCH_DIR)/base/run.log; exit 1; }
+	$(call bench_passed,$(WRAPPER_BENCH_DIR)/base/run.log) || { tail -5 $(WRAPPER_BENCH_DIR)/base/run.log; exit 1; }
+	grep -F "sram_wrapper_tb: sram_256x" $(WRAPPER_BENCH_DIR)/base/run.log
+	grep -x "BENCH PASS" $(WRAPPER_BENCH_DIR)/base/run.log
+
+# $(call wrapper_bench_bad,CASE) runs the bench on a copy of the RTL whose two wrappers are edited by
+# tests/cases/wrapper_CASE_bad.sed, which must fail in each wrapper with the message WRAPPER_BENCH_ERROR_CASE.
+define wrapper_bench_bad
+	rm -rf $(WRAPPER_BENCH_DIR)/$(1) && mkdir -p $(WRAPPER_BENCH_DIR)/$(1)/rtl/models
+	cp rtl/*.sv $(WRAPPER_BENCH_DIR)/$(1)/rtl/ && cp rtl/models/*.sv $(WRAPPER_BENCH_DIR)/$(1)/rtl/models/
+	for wrapper in $(WRAPPER_BENCH_WRAPPERS); do \
+		sed -f tests/cases/wrapper_$(1)_bad.sed rtl/$$wrapper.sv > $(WRAPPER_BENCH_DIR)/$(1)/rtl/$$wrapper.sv || exit 1; \
+		! cmp -s rtl/$$wrapper.sv $(WRAPPER_BENCH_DIR)/$(1)/rtl/$$wrapper.sv || { echo "$$wrapper: $(1) changes nothing"; exit 1; }; \
+	done
+	$(call wrapper_bench,$(WRAPPER_BENCH_DIR)/$(1),$(WRAPPER_BENCH_DIR)/$(1)) || true
+	grep -F "sram_wrapper_tb: seed 1" $(WRAPPER_BENCH_DIR)/$(1)/run.log
+	! $(call bench_passed,$(WRAPPER_BENCH_DIR)/$(1)/run.log) || { echo "$(WRAPPER_BENCH_DIR)/$(1)/run.log: the bad copy passes"; exit 1; }
+	for wrapper in $(WRAPPER_BENCH_WRAPPERS); do \
+		grep -E -m 1 "BENCH FAIL $$wrapper cycle [0-9]+: $(WRAPPER_BENCH_ERROR_$(1))" $(WRAPPER_BENCH_DIR)/$(1)/run.log \
+			|| { echo "$(WRAPPER_BENCH_DIR)/$(1)/run.log: no failure of $$wrapper with the $(1) message"; exit 1; }; \
+	done
+endef
+
+wrapper-bench-bad: tests/cases/sram_wrapper_tb.sv tests/cases/wrapper_read_after_write_bad.sed tests/cases/wrapper_macro_open_bad.sed
+	$(call wrapper_bench_bad,read_after_write)
+	$(call wrapper_bench_bad,macro_open)
+
+ci-wrapper-bench:
+	$(MAKE) --no-print-directory wrapper-bench wrapper-bench-bad
 
 # DRAIN RUN RULE
 # The top's bench passes two runs on the base RTL in both grades, and fails each of them with the message of

@@ -187,6 +187,7 @@ What is met but with little room, and what the checks leave unseen. Records are 
 | `make rehearsal-revision`, `make rehearsal-bank` | the two metal-only ECO rehearsals on the rebuilt base, with their sign-off |
 | `make feed-points` | the top's bump feed points in its sign-off configuration, from the bump array |
 | `make bank-bench`, `make bank-bench-bad`, `make bank-bench-late-bad` | the bank's bench of record, on the bank's RTL, on a copy whose `cr_valid` keeps no reset, and on a copy that returns every beat one cycle late |
+| `make wrapper-bench`, `make wrapper-bench-bad` | the SRAM wrappers' own bench (`tests/cases/sram_wrapper_tb.sv`: rdata only after a read, the macro clocked only with `ce` or `scan_en`) on both wrappers, and on two copies of both that reload rdata after a write and clock the macro in every cycle |
 | `make drain-rule`, `make drain-rule-bad` | the top's bench on the base RTL in both grades, and on two drain copies that break the drain-run rule (a low cycle inside a command, a first beat 4 cycles after it is due) |
 | `make bench-sweep` | seeds 1 to 60 of six runs of the top's bench in both grades, with a table of failures by message (a report) |
 
