@@ -81,6 +81,30 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 repair_timing_helper
+
+# INPUT PORT BUFFERS
+# Setup repair can take an input's port buffer out and leave logic on the port net, which
+# sign-off fails (rq_lba[22] and [24] met an AND4 once). Such a port gets a buffer again,
+# beside its pin, ahead of all its loads.
+set index 0
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} continue
+    set logic 0
+    foreach iterm [[$term getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} continue
+    set pin [$term getBBox]
+    set x [expr {min(max([$pin xMin], [$die xMin] + $inset), [$die xMax] - $inset - [$port_buffer getWidth])}]
+    set y [expr {min(max([$pin yMin], [$die yMin] + $inset), [$die yMax] - $inset - [$port_buffer getHeight])}]
+    insert_buffer -net [[$term getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name input_port_buffer_$index -net_name input_port_net_$index
+    incr index
+    puts "input port buffer on [$term getName]"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
