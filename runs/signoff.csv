@@ -6,19 +6,19 @@ journal,bench_drain_rate_pct,100
 journal,bench_ingress_rate_pct,100
 journal,bench_serve_hold_max_cycles,762
 journal,bench_stall_rate_pct,10.95
-journal,cell_area_um2,8027.54
+journal,cell_area_um2,7881.74
 journal,core_area_um2,74276.4
 journal,die_area_um2,74649.6
 journal,excepted_endpoints,228
 journal,exceptions,7
-journal,hold_slack_ns,0.009483
+journal,hold_slack_ns,0.008606
 journal,max_delays_ns,1.176
 journal,period_ns,1.176
-journal,power_mw,149.45
-journal,setup_slack_ns,0.109501
-journal,synth_cells,37916
-journal,timed_endpoints,46670
-journal,wire_length_um,646895
+journal,power_mw,111.997
+journal,setup_slack_ns,0.122134
+journal,synth_cells,37877
+journal,timed_endpoints,46686
+journal,wire_length_um,641382
 journal_1ghz,bench_commit_latency_max_cycles,7
 journal_1ghz,bench_drain_latency_max_cycles,19
 journal_1ghz,bench_drain_latency_mean_cycles,19
@@ -26,43 +26,43 @@ journal_1ghz,bench_drain_rate_pct,100
 journal_1ghz,bench_ingress_rate_pct,100
 journal_1ghz,bench_serve_hold_max_cycles,762
 journal_1ghz,bench_stall_rate_pct,9.86
-journal_1ghz,cell_area_um2,8027.54
+journal_1ghz,cell_area_um2,7881.74
 journal_1ghz,core_area_um2,74276.4
 journal_1ghz,die_area_um2,74649.6
 journal_1ghz,excepted_endpoints,228
 journal_1ghz,exceptions,7
-journal_1ghz,hold_slack_ns,0.009483
+journal_1ghz,hold_slack_ns,0.008606
 journal_1ghz,max_delays_ns,1
 journal_1ghz,period_ns,1
-journal_1ghz,power_mw,175.417
-journal_1ghz,setup_slack_ns,0.023501
-journal_1ghz,synth_cells,37916
-journal_1ghz,timed_endpoints,46670
-journal_1ghz,wire_length_um,646895
-journal_bank,cell_area_um2,1616.98
+journal_1ghz,power_mw,131.37
+journal_1ghz,setup_slack_ns,0.036134
+journal_1ghz,synth_cells,37877
+journal_1ghz,timed_endpoints,46686
+journal_1ghz,wire_length_um,641382
+journal_bank,cell_area_um2,1628.76
 journal_bank,core_area_um2,12410.3
 journal_bank,die_area_um2,12410.3
 journal_bank,excepted_endpoints,0
 journal_bank,exceptions,1
-journal_bank,hold_slack_ns,0.010067
+journal_bank,hold_slack_ns,0.01006
 journal_bank,period_ns,1.176
-journal_bank,power_mw,29.7248
-journal_bank,setup_slack_ns,0.104981
-journal_bank,synth_cells,7314
-journal_bank,timed_endpoints,9178
-journal_bank,wire_length_um,134285
-journal_bank_1ghz,cell_area_um2,1616.98
+journal_bank,power_mw,21.606
+journal_bank,setup_slack_ns,0.105964
+journal_bank,synth_cells,7512
+journal_bank,timed_endpoints,9210
+journal_bank,wire_length_um,136209
+journal_bank_1ghz,cell_area_um2,1628.76
 journal_bank_1ghz,core_area_um2,12410.3
 journal_bank_1ghz,die_area_um2,12410.3
 journal_bank_1ghz,excepted_endpoints,0
 journal_bank_1ghz,exceptions,1
-journal_bank_1ghz,hold_slack_ns,0.010067
+journal_bank_1ghz,hold_slack_ns,0.01006
 journal_bank_1ghz,period_ns,1
-journal_bank_1ghz,power_mw,34.8889
-journal_bank_1ghz,setup_slack_ns,0.053117
-journal_bank_1ghz,synth_cells,7314
-journal_bank_1ghz,timed_endpoints,9178
-journal_bank_1ghz,wire_length_um,134285
+journal_bank_1ghz,power_mw,25.3414
+journal_bank_1ghz,setup_slack_ns,0.043964
+journal_bank_1ghz,synth_cells,7512
+journal_bank_1ghz,timed_endpoints,9210
+journal_bank_1ghz,wire_length_um,136209
 rehearsal_bank,cell_area_um2,1616.98
 rehearsal_bank,core_area_um2,12410.3
 rehearsal_bank,die_area_um2,12410.3
