@@ -17,8 +17,10 @@ the bank alone on its ports against a cycle model) kills each of them. It
 is the bank's design bench, so sign-off counts it at a release too. S-7 is
 open as a miss of the bench. Findings E-1 to E-5 come from the review of
 the plan for metal-only ECOs and are all serious. Findings G-1 to G-5 come
-from the review of the plan for the 1 GHz grade, and H-1 to H-5 from the
-review of the plan for release 2.1.
+from the review of the plan for the 1 GHz grade, H-1 to H-5 from the
+review of the plan for release 2.1, and I-1 and I-2 from the review of the
+plan for release 3.0. Mutants of the SRAM wrappers' new gates and enables
+that only the power shows are listed under Surviving mutants.
 
 .. list-table::
    :header-rows: 1
@@ -435,9 +437,46 @@ review of the plan for release 2.1.
      - The correction is one commit confined to the drain-run rule, and the
        release record quotes the model's whole diff.
      - the release 2.1 record
+   * - I-1
+     - A 15% cut of each level's own cells cannot be reached by the planned
+       measures, and the SRAM views' clock energy (2.3 mW a macro on every
+       edge) was left out of the plan.
+     - serious
+     - The goal is each level's whole ``power_mw``, at least 20% below R27
+       in each grade, as a ``[[goal]]`` in the four sign-off
+       configurations. The measures follow the breakdown: the SRAM clocks
+       gated in cycles without access, the read registers gated on a read,
+       then the tree and sizing down. Records give the split into macros
+       and own cells.
+     - ``goals`` of the four configurations (R29), the split in the R28 and
+       R29 records
+   * - I-2
+     - Power within the flow runs every gated branch at the clock's rate
+       and has no tree before clock tree synthesis, so it would misjudge
+       each measure.
+     - serious
+     - Each measure is judged by sign-off's power check on a routed trial,
+       with an output folder of its own.
+     - the trials of R28 (bank T0 and T1 in both grades, top T1 to T3)
 
 Surviving mutants
 -----------------
+
+SRAM wrapper enables
+~~~~~~~~~~~~~~~~~~~~
+
+Three mutants survive the benches of record after the wrappers gained their
+gates. In the bank, ``ce`` stuck at 1 in ``read_done`` (``ce & ~we``) also
+loads the read register in the cycle after a write or an idle cycle with
+``we`` low, and the reset value of ``ram_ce[1]`` inverted enables way 1 for
+a read during the reset. At the top, the header port's ``sram_ce`` stuck at 1
+enables the header SRAM in every cycle. The bank and the top use a read
+register only in the cycle after a read, and a read during the reset or in
+an idle cycle returns nothing that any unit takes, so no port of either level
+shows them: they change only the power. The wrappers' own bench
+(``make wrapper-bench``) sees the first and a macro gate held open, and fails
+on a copy with each (``make wrapper-bench-bad``). The other two change a
+caller's enable and stay as misses.
 
 Third bank-stream entry
 ~~~~~~~~~~~~~~~~~~~~~~~

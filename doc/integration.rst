@@ -20,6 +20,25 @@ signed off the 850 MHz grade alone, and release 1.1 (R20) had another
 layout; their figures are in their release records. Figures marked R24
 are of the same layout, and R27 gave each of them again.
 
+Release 3.0 is in preparation on a new layout of both levels with the
+same outline, pins, grid and constraints, and its release run has not
+been made. Each SRAM's clock is gated off in cycles without an access,
+which moves the block's power, drop and clock arrivals. The views and
+figures of these notes stay those of release 2.1 until release 3.0 is
+made. The candidate's figures from its working build (R29), for
+planning only:
+
+==========================  ====================  ====================
+Figure, candidate (R29)     850 MHz               1 GHz
+==========================  ====================  ====================
+power of the block          112.0 mW (estimate)   131.4 mW (estimate)
+static drop, worst rail     1.56% (10.9 mV)       1.82% (12.8 mV)
+mean arrival at the top's   408 ps at SS          same
+registers
+flat insertion, latest      459.9 ps at SS        same
+sink
+==========================  ====================  ====================
+
 
 Outline and placement
 ---------------------

@@ -835,6 +835,10 @@ the SRAM pairs and on M5 along them.
   via stack from the pin runs along M4 past the straps, for up to
   0.34 um. The clock tree step moves such cells sideways by whole sites
   once the tree is built and again after the timing repair.
+* Each SRAM's clock pin hangs below its wrapper's clock gate at both
+  levels. The gate stands beside the pin and drives it alone, sized to
+  ICGx5 by the clock tree step (Power recovery), so the macro is clocked
+  with the registers around it.
 
 
 Power
