@@ -89,11 +89,12 @@ cells (most of them hold buffers) and the leaves' margin to the slew limit. It w
 Global routing
 --------------
 
-The new top leaves 3 gcell edges one track over (4 at R23), at the corners of banks 1 and 3
-where the east arm leaves the column: (220.0, 99.2) on M2 and M4 and (220.6, 115.7) on M3. A
-trial lowered the router's reserve on M2 to M4 in two 5 um boxes there. The router then counted
-54 edges over, all on the boxes' borders, so the setting was dropped. Detailed routing of the
-new top ended at 0 markers, and ``grt-overflow-top`` stays open with this cause.
+The first layout of the new top (T1) left 3 gcell edges one track over (4 at R23), at the corners
+of banks 1 and 3 where the east arm leaves the column: (220.0, 99.2) on M2 and M4 and
+(220.6, 115.7) on M3. A trial lowered the router's reserve on M2 to M4 in two 5 um boxes there.
+The router then counted 54 edges over, all on the boxes' borders, so the setting was dropped.
+The layout with the input port buffers leaves 1 edge, on M2 at (220.0, 99.2). Detailed routing
+of both ended at 0 markers, and ``grt-overflow-top`` stays open with this cause.
 
 Not run in these trials: the own checks and sign-off's other checks on T0, T2 and T3, which were
 judged by power and the stage reports alone.
