@@ -71,6 +71,7 @@ T1, both gates                                   19.06 mW     +29.2 ps        ye
 T1 with the input port buffers (14be464)         19.07 mW     +36.4 ps        yes
 T2, power recovery by the router after repair    19.16 mW     +24.0 ps        no
 T3, clock leaves at 55 ps of slew (37.5 before)  18.80 mW     +29.7 ps        no
+T4, query pipeline stages gated on valid         18.43 mW     +34.0 ps        no
 ===============================================  ===========  ==============  =====================
 
 The top's two SRAMs went from 4.87 mW of view energy to 0.63 mW, since the header SRAM is
@@ -85,6 +86,18 @@ grew the cell area by 32 um2 and drew 0.09 mW more, so sizing down by the router
 T3 let the tree's leaves drive up to 55 ps of slew at SS, against sign-off's 60 ps at typical.
 It saved 46 tree buffers and 0.27 mW (0.2% of the block), and cost 6.7 ps of setup, 1,283 more
 cells (most of them hold buffers) and the leaves' margin to the slew limit. It was not taken.
+
+T4 gated the query pipeline's three data stages after the query register, each on the valid bit
+of the stage before it (``q_valid``, ``c_valid``, ``r_valid``, all registers), with a gate per
+stage that opens with ``scan_en``; the first stage's enable would be the ``rq_valid`` port. It
+was made after the candidate layout of R29 had been built and signed off, on the same bank, and
+its sign-off power check at 850 MHz (folder ``t4_power``) gave 111.35 mW for the block against
+R29's 112.00: 0.36 mW on the stage registers and 0.14 mW on the tree. The top's own bench passed
+16 of 16 runs on its RTL. Its layout had +34.0 ps of setup at SS in the 1 GHz grade (+36.4),
+hold +6.0 ps at FF (+8.6, against the ECO stage's margin of 5), 193 more cells and 3 overflowed
+edges (1). It is not in the candidate: the 0.6% it saves would leave an ECO 1 ps of hold room at
+the top, and taking it would mean signing off the top and both rehearsals again. Its RTL change
+is kept as ``runs/r28_query_stage_gates.patch`` for a later layout.
 
 Global routing
 --------------

@@ -63,30 +63,30 @@ journal_bank_1ghz,setup_slack_ns,0.043964
 journal_bank_1ghz,synth_cells,7512
 journal_bank_1ghz,timed_endpoints,9210
 journal_bank_1ghz,wire_length_um,136209
-rehearsal_bank,cell_area_um2,1616.98
+rehearsal_bank,cell_area_um2,1628.76
 rehearsal_bank,core_area_um2,12410.3
 rehearsal_bank,die_area_um2,12410.3
 rehearsal_bank,excepted_endpoints,0
 rehearsal_bank,exceptions,1
-rehearsal_bank,hold_slack_ns,0.010067
+rehearsal_bank,hold_slack_ns,0.01006
 rehearsal_bank,period_ns,1.176
-rehearsal_bank,power_mw,29.725
-rehearsal_bank,setup_slack_ns,0.104904
-rehearsal_bank,synth_cells,7374
-rehearsal_bank,timed_endpoints,9180
-rehearsal_bank,wire_length_um,134382
-rehearsal_bank_1ghz,cell_area_um2,1616.98
+rehearsal_bank,power_mw,21.6062
+rehearsal_bank,setup_slack_ns,0.106415
+rehearsal_bank,synth_cells,7388
+rehearsal_bank,timed_endpoints,9212
+rehearsal_bank,wire_length_um,136263
+rehearsal_bank_1ghz,cell_area_um2,1628.76
 rehearsal_bank_1ghz,core_area_um2,12410.3
 rehearsal_bank_1ghz,die_area_um2,12410.3
 rehearsal_bank_1ghz,excepted_endpoints,0
 rehearsal_bank_1ghz,exceptions,1
-rehearsal_bank_1ghz,hold_slack_ns,0.010067
+rehearsal_bank_1ghz,hold_slack_ns,0.01006
 rehearsal_bank_1ghz,period_ns,1
-rehearsal_bank_1ghz,power_mw,34.8891
-rehearsal_bank_1ghz,setup_slack_ns,0.053057
-rehearsal_bank_1ghz,synth_cells,7374
-rehearsal_bank_1ghz,timed_endpoints,9180
-rehearsal_bank_1ghz,wire_length_um,134382
+rehearsal_bank_1ghz,power_mw,25.3416
+rehearsal_bank_1ghz,setup_slack_ns,0.044415
+rehearsal_bank_1ghz,synth_cells,7388
+rehearsal_bank_1ghz,timed_endpoints,9212
+rehearsal_bank_1ghz,wire_length_um,136263
 rehearsal_bank_top,bench_commit_latency_max_cycles,6
 rehearsal_bank_top,bench_drain_latency_max_cycles,19
 rehearsal_bank_top,bench_drain_latency_mean_cycles,19
@@ -94,19 +94,19 @@ rehearsal_bank_top,bench_drain_rate_pct,100
 rehearsal_bank_top,bench_ingress_rate_pct,100
 rehearsal_bank_top,bench_serve_hold_max_cycles,762
 rehearsal_bank_top,bench_stall_rate_pct,10.95
-rehearsal_bank_top,cell_area_um2,8027.54
+rehearsal_bank_top,cell_area_um2,7881.74
 rehearsal_bank_top,core_area_um2,74276.4
 rehearsal_bank_top,die_area_um2,74649.6
 rehearsal_bank_top,excepted_endpoints,228
 rehearsal_bank_top,exceptions,7
-rehearsal_bank_top,hold_slack_ns,0.009483
+rehearsal_bank_top,hold_slack_ns,0.008606
 rehearsal_bank_top,max_delays_ns,1.176
 rehearsal_bank_top,period_ns,1.176
-rehearsal_bank_top,power_mw,149.451
-rehearsal_bank_top,setup_slack_ns,0.109501
-rehearsal_bank_top,synth_cells,37916
-rehearsal_bank_top,timed_endpoints,46670
-rehearsal_bank_top,wire_length_um,646895
+rehearsal_bank_top,power_mw,111.997
+rehearsal_bank_top,setup_slack_ns,0.122134
+rehearsal_bank_top,synth_cells,37877
+rehearsal_bank_top,timed_endpoints,46686
+rehearsal_bank_top,wire_length_um,641382
 rehearsal_bank_top_1ghz,bench_commit_latency_max_cycles,7
 rehearsal_bank_top_1ghz,bench_drain_latency_max_cycles,19
 rehearsal_bank_top_1ghz,bench_drain_latency_mean_cycles,19
@@ -114,19 +114,19 @@ rehearsal_bank_top_1ghz,bench_drain_rate_pct,100
 rehearsal_bank_top_1ghz,bench_ingress_rate_pct,100
 rehearsal_bank_top_1ghz,bench_serve_hold_max_cycles,762
 rehearsal_bank_top_1ghz,bench_stall_rate_pct,9.86
-rehearsal_bank_top_1ghz,cell_area_um2,8027.54
+rehearsal_bank_top_1ghz,cell_area_um2,7881.74
 rehearsal_bank_top_1ghz,core_area_um2,74276.4
 rehearsal_bank_top_1ghz,die_area_um2,74649.6
 rehearsal_bank_top_1ghz,excepted_endpoints,228
 rehearsal_bank_top_1ghz,exceptions,7
-rehearsal_bank_top_1ghz,hold_slack_ns,0.009483
+rehearsal_bank_top_1ghz,hold_slack_ns,0.008606
 rehearsal_bank_top_1ghz,max_delays_ns,1
 rehearsal_bank_top_1ghz,period_ns,1
-rehearsal_bank_top_1ghz,power_mw,175.417
-rehearsal_bank_top_1ghz,setup_slack_ns,0.023501
-rehearsal_bank_top_1ghz,synth_cells,37916
-rehearsal_bank_top_1ghz,timed_endpoints,46670
-rehearsal_bank_top_1ghz,wire_length_um,646895
+rehearsal_bank_top_1ghz,power_mw,131.371
+rehearsal_bank_top_1ghz,setup_slack_ns,0.036134
+rehearsal_bank_top_1ghz,synth_cells,37877
+rehearsal_bank_top_1ghz,timed_endpoints,46686
+rehearsal_bank_top_1ghz,wire_length_um,641382
 rehearsal_revision,bench_commit_latency_max_cycles,6
 rehearsal_revision,bench_drain_latency_max_cycles,19
 rehearsal_revision,bench_drain_latency_mean_cycles,19
@@ -134,19 +134,19 @@ rehearsal_revision,bench_drain_rate_pct,100
 rehearsal_revision,bench_ingress_rate_pct,100
 rehearsal_revision,bench_serve_hold_max_cycles,762
 rehearsal_revision,bench_stall_rate_pct,10.95
-rehearsal_revision,cell_area_um2,8027.54
+rehearsal_revision,cell_area_um2,7881.74
 rehearsal_revision,core_area_um2,74276.4
 rehearsal_revision,die_area_um2,74649.6
 rehearsal_revision,excepted_endpoints,228
 rehearsal_revision,exceptions,7
-rehearsal_revision,hold_slack_ns,0.009483
+rehearsal_revision,hold_slack_ns,0.008606
 rehearsal_revision,max_delays_ns,1.176
 rehearsal_revision,period_ns,1.176
-rehearsal_revision,power_mw,149.45
-rehearsal_revision,setup_slack_ns,0.109501
-rehearsal_revision,synth_cells,38244
-rehearsal_revision,timed_endpoints,46670
-rehearsal_revision,wire_length_um,646896
+rehearsal_revision,power_mw,111.997
+rehearsal_revision,setup_slack_ns,0.122134
+rehearsal_revision,synth_cells,38270
+rehearsal_revision,timed_endpoints,46686
+rehearsal_revision,wire_length_um,641382
 rehearsal_revision_1ghz,bench_commit_latency_max_cycles,7
 rehearsal_revision_1ghz,bench_drain_latency_max_cycles,19
 rehearsal_revision_1ghz,bench_drain_latency_mean_cycles,19
@@ -154,16 +154,16 @@ rehearsal_revision_1ghz,bench_drain_rate_pct,100
 rehearsal_revision_1ghz,bench_ingress_rate_pct,100
 rehearsal_revision_1ghz,bench_serve_hold_max_cycles,762
 rehearsal_revision_1ghz,bench_stall_rate_pct,9.86
-rehearsal_revision_1ghz,cell_area_um2,8027.54
+rehearsal_revision_1ghz,cell_area_um2,7881.74
 rehearsal_revision_1ghz,core_area_um2,74276.4
 rehearsal_revision_1ghz,die_area_um2,74649.6
 rehearsal_revision_1ghz,excepted_endpoints,228
 rehearsal_revision_1ghz,exceptions,7
-rehearsal_revision_1ghz,hold_slack_ns,0.009483
+rehearsal_revision_1ghz,hold_slack_ns,0.008606
 rehearsal_revision_1ghz,max_delays_ns,1
 rehearsal_revision_1ghz,period_ns,1
-rehearsal_revision_1ghz,power_mw,175.417
-rehearsal_revision_1ghz,setup_slack_ns,0.023501
-rehearsal_revision_1ghz,synth_cells,38244
-rehearsal_revision_1ghz,timed_endpoints,46670
-rehearsal_revision_1ghz,wire_length_um,646896
+rehearsal_revision_1ghz,power_mw,131.37
+rehearsal_revision_1ghz,setup_slack_ns,0.036134
+rehearsal_revision_1ghz,synth_cells,38270
+rehearsal_revision_1ghz,timed_endpoints,46686
+rehearsal_revision_1ghz,wire_length_um,641382

@@ -11,16 +11,58 @@ layout: 850 MHz, the specification's, and 1 GHz.
 
 ![Layout of the top](doc/figures/journal.png)
 
-*The routed top `journal` of the 2.0 layout (run R23, the same layout as release 2.0's), drawn by `scripts/layout_picture.tcl` (`make
-pictures`): the four bank copies in the quadrants, the column and arms of the top's own logic, the
-header SRAM and the commit log in the column, the top's 29 spare-cell groups in yellow, and clock
-routing. Signal routing and supplies are hidden. The routed bank of R23 with its 16 spare groups
-is in `doc/figures/journal_bank.png`.*
+*The routed top `journal` of the release 3.0 candidate (run R29), drawn by `scripts/layout_picture.tcl`
+(`make pictures`): the four bank copies in the quadrants, the column and arms of the top's own
+logic, the header SRAM and the commit log in the column, the top's 29 spare-cell groups in yellow,
+and clock routing. Signal routing and supplies are hidden. The routed bank of R29 with its 16
+spare groups is in `doc/figures/journal_bank.png`.*
 
-**Status: release 2.1 (run R27, commit 25e3d92) is the current release. It ships both speed
-grades, each signed off at both levels under the release bars, on the layout of release 2.0.**
-R27 is one run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. Its base files
-equal the 2.0 digests in `runs/base_layout.sha256`, so no mask changed:
+**Status: release 2.1 (run R27, commit 25e3d92) is the current release. Main holds the release
+3.0 candidate, a new layout of both levels with the SRAM clocks gated, which meets the power
+goals of release 3.0 at both levels in both grades. Its release run has not been made yet.**
+
+Release 3.0 keeps the function, ports, pins, outlines, grades, limits and constraints, and cuts
+sign-off's power by at least 20% against R27 at each level and in each grade. The goals stand as
+a `[[goal]]` on `power_mw` in the four sign-off configurations. Each SRAM wrapper now gates the
+macro's clock on `ce` and its read register on the read of the cycle before, because the SRAM
+views charge 1.345 pJ on every clock edge whether the macro is enabled or not. The breakdown and
+the expected gain of each measure are in the specification (Power recovery), and the trials in
+`runs/r28_power_trials.rst`. A trial that also gated the query pipeline's stages saved another
+0.65 mW at the top and is not in this candidate (R28). The saving rests on the views' clock
+energy per edge and is an estimate, like every figure that rests on the typical-only SRAM views.
+
+Power of the candidate (R29, sign-off's power check on the workload run of the final netlist,
+working build) against release 2.1 (R27):
+
+| Level and grade | Goal | R27 | R29 | Drop | R29 macros | R29 own cells | R27 own cells |
+|---|---|---|---|---|---|---|---|
+| journal_bank, 850 MHz | 23.78 mW | 29.72 mW | 21.61 mW | 27.3% | 18.87 mW | 2.74 mW | 3.88 mW |
+| journal_bank, 1 GHz | 27.91 mW | 34.89 mW | 25.34 mW | 27.4% | 22.12 mW | 3.22 mW | 4.56 mW |
+| journal, 850 MHz | 119.56 mW | 149.45 mW | 112.00 mW | 25.1% | 93.56 mW | 18.44 mW | 19.18 mW |
+| journal, 1 GHz | 140.33 mW | 175.42 mW | 131.37 mW | 25.1% | 109.71 mW | 21.66 mW | 22.52 mW |
+
+At the top the macros count the four banks with their own runs' power. In the working build of
+R29 every configuration was signed off with `--record`, each own check passed and both
+rehearsals ran on the new base:
+
+| Configuration | 850 MHz | 1 GHz |
+|---|---|---|
+| journal_bank | SIGNOFF PASS | SIGNOFF PASS |
+| journal | SIGNOFF PASS | SIGNOFF PASS |
+| rehearsal_revision | SIGNOFF PASS | SIGNOFF PASS |
+| rehearsal_bank | SIGNOFF PASS | SIGNOFF PASS |
+| rehearsal_bank_top | SIGNOFF PASS | SIGNOFF PASS |
+
+The candidate's base digests are in `runs/base_layout.sha256`. Release 3.0 is one run of
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of main, which must give these
+digests again. Release 2.1 builds from its own commit: check out 25e3d92 and run the same
+command. Its digests are kept in the release 2.1 record and in the R29 record.
+
+### Release 2.1
+
+Release 2.1 ships both speed grades, each signed off at both levels under the release bars, on
+the layout of release 2.0. R27 is one run of `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of 25e3d92. Its base files equal the 2.0 digests, so no mask changed:
 
 | Level | 850 MHz grade | 1 GHz grade |
 |---|---|---|
@@ -62,8 +104,11 @@ same DEF and GDS. The 850 MHz configurations still include the locked limits.
 
 Open items:
 
-- Global routing of the top leaves 4 gcell edges one track over before detailed routing, against
-  zero (`grt-overflow-top` in `signoff/pending`). Detailed routing ends with no marker.
+- Global routing of the top leaves 1 gcell edge one track over on M2 before detailed routing,
+  against zero (`grt-overflow-top` in `signoff/pending`), at the corner of bank 3 where the east
+  arm leaves the column. Detailed routing ends with no marker. A lower reserve in the arm's
+  corners made 54 edges (R28).
+- The release run of release 3.0.
 
 Release 1.1 builds from its commit: a clean clone of 732fd8e gave the released digests byte for
 byte (R21). Release 1.0 (R13, commit 4be6376) was last shown to build by R13 itself. Release 2.0's
@@ -71,11 +116,12 @@ run R24 built both levels from a clean clone with the digests in `runs/base_layo
 R23 had written from the working build. Release 2.1's run R27 built both levels again from a clean clone and
 gave the same four digests.
 
-`INDEX_ENTRIES` is 20. The RTL is frozen at commit 06cb7ae, the last change of `rtl/`, which
-followed the timing of the top at 20 entries (R08, R09) and the arming of the RTL assertions in
-gate-level runs (R10). Since then one change has been made, with its reason: the revision byte of
-`ID` comes from tie cells behind a wrapper (commit d408fd7), so that a metal-only revision can
-change it. The synthesis of the top changed once more in R20 (no full adder), the RTL did not,
+`INDEX_ENTRIES` is 20. The RTL was frozen at commit 06cb7ae, which followed the timing of the
+top at 20 entries (R08, R09) and the arming of the RTL assertions in gate-level runs (R10). Since
+then two changes have been made, each with its reason: the revision byte of `ID` comes from tie
+cells behind a wrapper (commit d408fd7), so that a metal-only revision can change it, and the
+SRAM wrappers gate the macro and read register clocks (commit 7658e8c), the power measures of
+release 3.0. The synthesis of the top changed once more in R20 (no full adder), the RTL did not,
 and the 1 GHz grade left it as it was (R22). Later RTL changes need a reason from a report, a
 review finding or a failing test. The chip team's notes are in `doc/integration.rst`.
 
@@ -140,10 +186,17 @@ What is met but with little room, and what the checks leave unseen. Records are 
 - The locked bench's `random` run reaches every kind of answer at 49 of 60 seeds in each grade.
   At the other 11 it sees no discard and fails its own reach check. The configured seeds 1 and 2
   are among the 49 (R26).
-- Top hold +9.5 ps at FF and bank hold +10.1 ps at FF, both on scan paths, against margins of 5
-  and 10 ps; flat timing reads top hold +4.8 ps. Top setup at SS is +109.5 ps at 850 MHz and +23.5 ps at
-  1 GHz, limited by `rq_lba` into the query's near-bound registers; the bank's worst
-  1 GHz path is its input clock-gate enable (`wr_valid` into `u_input_gate`), +53.1 ps.
+- On the 3.0 candidate (R29), top hold +8.6 ps at FF and bank hold +10.1 ps at FF, both on scan
+  paths, against margins of 5 and 10 ps; flat timing reads top hold +8.6 ps. Top setup at SS is
+  +122.1 ps at 850 MHz and +36.1 ps at 1 GHz, limited by `rq_lba` into the query's near-bound
+  registers; the bank's worst 1 GHz path is `rst_n` into `rd_valid_q`, +44.0 ps. Release 2.1 had
+  top hold +9.5 ps (+4.8 ps flat) and 1 GHz setup +23.5 and +53.1 ps.
+- The candidate's power saving rests on the SRAM views' clock energy per edge (1.345 pJ), which
+  sign-off charges at the macro's clock pin, and is an estimate. The SRAM clock pins now carry the
+  top's worst clock slew, 47.8 ps at typical against 60 (31.5 ps at release 2.1).
+- Three mutants of the SRAM enables change only the power and survive the benches of record: a
+  bank read register loaded after writes too, way 1 enabled during the reset, and the header SRAM
+  enabled in every cycle. The wrappers' own bench sees the first (the review table).
 - The TT and FF Liberty models are checked against one extraction, since the kit has one set of
   extraction rules: they test the libraries, not a corner's wires. The top's models hold no full
   adder only because synthesis keeps it out; the router's model writer still drops the adder's
@@ -168,7 +221,8 @@ What is met but with little room, and what the checks leave unseen. Records are 
   read CRC registers). The index model runs at 235 s of its 5-minute budget.
 - Departures written in the specification: `in_tready` can drop for a few cycles under bursts of
   short framing-error commands, and the drain FIFO sits in the column.
-- Global routing of the top leaves 4 gcell edges one track over (open item `grt-overflow-top`).
+- Global routing of the top leaves 1 gcell edge one track over on the candidate, 4 at release 2.1
+  (open item `grt-overflow-top`).
 
 ## Building
 
