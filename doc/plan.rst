@@ -1032,7 +1032,7 @@ Each SRAM's clock gated off in cycles without access   SRAMs, internal         6
 Read registers loaded only after a read                registers ``u_sramN``   about 0.7 a bank (0.8),
 (``u_read_gate`` in both wrappers)                     and their leaves        0.2 at the top
 Index entries gated on their enables                   ``u_query.g_entry``     up to 1.5, not taken
-Query pipeline stages gated on their valid bits        ``u_query.u_pipeline``  0.65 (T4), not taken
+Query pipeline stages gated on their valid bits        ``u_query.u_pipeline``  0.65 at the top (T4)
 Clock tree and sizing down                             clock tree buffers,     0.27 at the top's leaves
                                                        repair buffers          (T3), not taken
 =====================================================  ======================  ========================
@@ -1041,9 +1041,9 @@ With the first two, a bank comes to about 22.1 mW (26.0 at 1 GHz) and the block 
 114.6 mW (134.5), inside the goals by 1.7 and 5.0 mW (1.9 and 5.8). The index entries are left
 out while the goals are met, since their enables come from the same cycle and a gate's enable
 must come from a register. The query pipeline's three stages after the query register have
-registered enables, and a routed trial (T4 of R28) saved 0.65 mW at the top, but its layout left
-the top 6.0 ps of hold at FF against the ECO stage's margin of 5, so it is kept for a later
-layout. Threshold-voltage swaps are left
+registered enables (``q_valid``, ``c_valid``, ``r_valid``), and a routed trial (T4 of R28) with a
+gate on each saved 0.65 mW at the top and met every limit at the top's sign-off (R30). It goes
+into the release layout once both rehearsals are signed off on it again. Threshold-voltage swaps are left
 out, since most cells are already RVT and leakage at the power corner is 0.5 mW a bank.
 
 The routed trials (R28) and the candidate layout (R29) gave 21.61 and 25.34 mW a bank and

@@ -69,8 +69,8 @@ cell area                      1,628.8 um2      same             7,881.7 um2    
 
 Setup at SS in the 1 GHz grade keeps more than 20 ps at both levels. Top hold at FF is +8.6 ps,
 above the ECO stage's margin of 5 ps, and bank hold +10.1 ps at the hold repair's margin of 10.
-The top's clock slew rose from 31.5 to 47.8 ps at typical (limit 60): the worst pin is now an
-SRAM clock pin behind its x5 gate. The five worst paths of each level and grade, from
+The top's clock slew rose from 31.5 to 47.8 ps at typical (limit 60), at a drain FIFO register
+behind its clock gate, ``u_drain.u_fifo.g_entry[8].word[203]``. The five worst paths of each level and grade, from
 ``make worst-paths``::
 
     journal_bank, 850 MHz: setup +106.0 ps  rst_n -> rd_valid_q (input budget 764 ps)

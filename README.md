@@ -28,7 +28,9 @@ macro's clock on `ce` and its read register on the read of the cycle before, bec
 views charge 1.345 pJ on every clock edge whether the macro is enabled or not. The breakdown and
 the expected gain of each measure are in the specification (Power recovery), and the trials in
 `runs/r28_power_trials.rst`. A trial that also gated the query pipeline's stages saved another
-0.65 mW at the top and is not in this candidate (R28). The saving rests on the views' clock
+0.65 mW at the top and met every limit at both of the top's sign-off runs (R30). It came after
+this candidate was signed off, its rehearsals are not yet signed off, and it is kept as a patch
+(`runs/r28_query_stage_gates.patch`) to go into the layout of the release. The saving rests on the views' clock
 energy per edge and is an estimate, like every figure that rests on the typical-only SRAM views.
 
 Power of the candidate (R29, sign-off's power check on the workload run of the final netlist,
@@ -108,7 +110,8 @@ Open items:
   against zero (`grt-overflow-top` in `signoff/pending`), at the corner of bank 3 where the east
   arm leaves the column. Detailed routing ends with no marker. A lower reserve in the arm's
   corners made 54 edges (R28).
-- The release run of release 3.0.
+- The release run of release 3.0, and before it the query stage gates (R30) taken into the
+  layout with the top and both rehearsals signed off again.
 
 Release 1.1 builds from its commit: a clean clone of 732fd8e gave the released digests byte for
 byte (R21). Release 1.0 (R13, commit 4be6376) was last shown to build by R13 itself. Release 2.0's
@@ -192,8 +195,9 @@ What is met but with little room, and what the checks leave unseen. Records are 
   registers; the bank's worst 1 GHz path is `rst_n` into `rd_valid_q`, +44.0 ps. Release 2.1 had
   top hold +9.5 ps (+4.8 ps flat) and 1 GHz setup +23.5 and +53.1 ps.
 - The candidate's power saving rests on the SRAM views' clock energy per edge (1.345 pJ), which
-  sign-off charges at the macro's clock pin, and is an estimate. The SRAM clock pins now carry the
-  top's worst clock slew, 47.8 ps at typical against 60 (31.5 ps at release 2.1).
+  sign-off charges at the macro's clock pin, and is an estimate. The top's worst clock slew is
+  47.8 ps at typical against 60 (31.5 ps at release 2.1), at a drain FIFO register behind its
+  clock gate.
 - Three mutants of the SRAM enables change only the power and survive the benches of record: a
   bank read register loaded after writes too, way 1 enabled during the reset, and the header SRAM
   enabled in every cycle. The wrappers' own bench sees the first (the review table).
