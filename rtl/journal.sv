@@ -523,6 +523,7 @@ module journal #(
   ) u_query (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
     .rq_valid               (rq_valid),
     .rq_id                  (rq_id),
     .rq_lba                 (rq_lba),

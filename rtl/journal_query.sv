@@ -4,6 +4,7 @@ module journal_query #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   input  logic           rq_valid,
   input  logic [7:0]     rq_id,
@@ -283,6 +284,7 @@ module journal_query #(
   ) u_pipeline (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .rq_valid           (rq_valid),
     .rq_id              (rq_id),
     .rq_lba             (rq_lba),

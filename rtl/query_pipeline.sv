@@ -5,6 +5,7 @@ module query_pipeline #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      rq_valid,
   input  logic [7:0]                rq_id,
@@ -76,7 +77,7 @@ module query_pipeline #(
     end
   end
 
-  // Data registers of the pipeline load every cycle and are qualified by their valid bit.
+  // The query register loads every cycle, and each later stage only behind a valid query.
   always_ff @(posedge clk) begin
     q_id <= rq_id;
     q_lba <= rq_lba;
@@ -114,7 +115,17 @@ module query_pipeline #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic                     c_clk;
+
+  clock_gate u_c_gate (
+    .clk       (clk),
+    .enable    (q_valid),
+    .force_on  (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
     c_id <= q_id;
     c_lba <= q_lba;
     c_count <= q_count;
@@ -193,7 +204,17 @@ module query_pipeline #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic                     r_clk;
+
+  clock_gate u_r_gate (
+    .clk       (clk),
+    .enable    (c_valid),
+    .force_on  (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
     r_id <= c_id;
     r_lba <= c_lba;
     r_count <= c_count;
@@ -273,7 +294,17 @@ module query_pipeline #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic                     a_clk;
+
+  clock_gate u_a_gate (
+    .clk       (clk),
+    .enable    (r_valid),
+    .force_on  (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
     a_id <= r_id;
     a_lba <= r_lba;
     a_count <= r_count;
