@@ -448,8 +448,8 @@ that only the power shows are listed under Surviving mutants.
        gated in cycles without access, the read registers gated on a read,
        then the tree and sizing down. Records give the split into macros
        and own cells.
-     - ``goals`` of the four configurations (R29), the split in the R28 and
-       R29 records
+     - ``goals`` of the four configurations (R29, R30), the split in the
+       R28 to R30 records
    * - I-2
      - Power within the flow runs every gated branch at the clock's rate
        and has no tree before clock tree synthesis, so it would misjudge
@@ -457,7 +457,7 @@ that only the power shows are listed under Surviving mutants.
      - serious
      - Each measure is judged by sign-off's power check on a routed trial,
        with an output folder of its own.
-     - the trials of R28 (bank T0 and T1 in both grades, top T1 to T3)
+     - the trials of R28 (bank T0 and T1 in both grades, top T1 to T4)
 
 Surviving mutants
 -----------------

@@ -23,19 +23,19 @@ are of the same layout, and R27 gave each of them again.
 Release 3.0 is in preparation on a new layout of both levels with the
 same outline, pins, grid and constraints, and its release run has not
 been made. Each SRAM's clock is gated off in cycles without an access,
-which moves the block's power, drop and clock arrivals. The views and
-figures of these notes stay those of release 2.1 until release 3.0 is
-made. The candidate's figures from its working build (R29), for
-planning only:
+and so are the later stages of the query pipeline, which moves the
+block's power, drop and clock arrivals. The views and figures of these
+notes stay those of release 2.1 until release 3.0 is made. The
+candidate's figures (R30), for planning only:
 
 ==========================  ====================  ====================
-Figure, candidate (R29)     850 MHz               1 GHz
+Figure, candidate (R30)     850 MHz               1 GHz
 ==========================  ====================  ====================
-power of the block          112.0 mW (estimate)   131.4 mW (estimate)
-static drop, worst rail     1.56% (10.9 mV)       1.82% (12.8 mV)
-mean arrival at the top's   408 ps at SS          same
+power of the block          111.4 mW (estimate)   130.6 mW (estimate)
+static drop, worst rail     1.27% (8.9 mV)        1.49% (10.5 mV)
+mean arrival at the top's   413 ps at SS          same
 registers
-flat insertion, latest      459.9 ps at SS        same
+flat insertion, latest      472.3 ps at SS        same
 sink
 ==========================  ====================  ====================
 

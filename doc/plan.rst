@@ -1041,13 +1041,13 @@ With the first two, a bank comes to about 22.1 mW (26.0 at 1 GHz) and the block 
 114.6 mW (134.5), inside the goals by 1.7 and 5.0 mW (1.9 and 5.8). The index entries are left
 out while the goals are met, since their enables come from the same cycle and a gate's enable
 must come from a register. The query pipeline's three stages after the query register have
-registered enables (``q_valid``, ``c_valid``, ``r_valid``), and a routed trial (T4 of R28) with a
-gate on each saved 0.65 mW at the top and met every limit at the top's sign-off (R30). It goes
-into the release layout once both rehearsals are signed off on it again. Threshold-voltage swaps are left
+registered enables (``q_valid``, ``c_valid``, ``r_valid``), so each has a gate, which saved
+0.65 mW at the top in a routed trial (T4 of R28). The query register itself stays free-running
+behind the ``rq_valid`` port. Threshold-voltage swaps are left
 out, since most cells are already RVT and leakage at the power corner is 0.5 mW a bank.
 
-The routed trials (R28) and the candidate layout (R29) gave 21.61 and 25.34 mW a bank and
-112.00 and 131.37 mW for the block. A tree whose leaves drive up to 55 ps of slew saved 0.27 mW
+The routed trials (R28) and the candidate layouts (R29, and R30 with the query stage gates) gave
+21.61 and 25.34 mW a bank and 111.35 and 130.62 mW for the block. A tree whose leaves drive up to 55 ps of slew saved 0.27 mW
 at the top for 6.7 ps of setup and 1,283 more cells, and sizing down by the router after repair
 swapped thresholds against the rule above and drew more, so neither was taken.
 

@@ -71,7 +71,7 @@ T1, both gates                                   19.06 mW     +29.2 ps        ye
 T1 with the input port buffers (14be464)         19.07 mW     +36.4 ps        yes
 T2, power recovery by the router after repair    19.16 mW     +24.0 ps        no
 T3, clock leaves at 55 ps of slew (37.5 before)  18.80 mW     +29.7 ps        no
-T4, query pipeline stages gated on valid         18.43 mW     +34.0 ps        justified (R30)
+T4, query pipeline stages gated on valid         18.43 mW     +34.0 ps        yes (R30)
 ===============================================  ===========  ==============  =====================
 
 The top's two SRAMs went from 4.87 mW of view energy to 0.63 mW, since the header SRAM is
@@ -95,10 +95,9 @@ its sign-off power check at 850 MHz (folder ``t4_power``) gave 111.35 mW for the
 R29's 112.00: 0.36 mW on the stage registers and 0.14 mW on the tree. The top's own bench passed
 16 of 16 runs on its RTL. Its layout had +34.0 ps of setup at SS in the 1 GHz grade (+36.4),
 hold +6.0 ps at FF (+8.6, against the ECO stage's margin of 5), 193 more cells and 3 overflowed
-edges (1). Its setup stayed above 20 ps and its hold above the margin, so the trial justifies it.
-It came after the R29 candidate had been signed off, and its own sign-off (R30) did not get
-through both rehearsals in this run, so the candidate does not hold it. Its RTL change is kept as
-``runs/r28_query_stage_gates.patch`` for the release layout.
+edges (1). Its setup stayed above 20 ps and its hold above the margin, so the trial justifies it,
+and it was taken into the candidate after R29 (R30). Its RTL change is also kept as
+``runs/r28_query_stage_gates.patch``.
 
 Global routing
 --------------

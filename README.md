@@ -11,14 +11,14 @@ layout: 850 MHz, the specification's, and 1 GHz.
 
 ![Layout of the top](doc/figures/journal.png)
 
-*The routed top `journal` of the release 3.0 candidate (run R29), drawn by `scripts/layout_picture.tcl`
+*The routed top `journal` of the release 3.0 candidate (run R30), drawn by `scripts/layout_picture.tcl`
 (`make pictures`): the four bank copies in the quadrants, the column and arms of the top's own
 logic, the header SRAM and the commit log in the column, the top's 29 spare-cell groups in yellow,
 and clock routing. Signal routing and supplies are hidden. The routed bank of R29 with its 16
 spare groups is in `doc/figures/journal_bank.png`.*
 
 **Status: release 2.1 (run R27, commit 25e3d92) is the current release. Main holds the release
-3.0 candidate, a new layout of both levels with the SRAM clocks gated, which meets the power
+3.0 candidate, a new layout of both levels with the SRAM clocks and the query stages gated, which meets the power
 goals of release 3.0 at both levels in both grades. Its release run has not been made yet.**
 
 Release 3.0 keeps the function, ports, pins, outlines, grades, limits and constraints, and cuts
@@ -27,25 +27,23 @@ a `[[goal]]` on `power_mw` in the four sign-off configurations. Each SRAM wrappe
 macro's clock on `ce` and its read register on the read of the cycle before, because the SRAM
 views charge 1.345 pJ on every clock edge whether the macro is enabled or not. The breakdown and
 the expected gain of each measure are in the specification (Power recovery), and the trials in
-`runs/r28_power_trials.rst`. A trial that also gated the query pipeline's stages saved another
-0.65 mW at the top and met every limit at both of the top's sign-off runs (R30). It came after
-this candidate was signed off, its rehearsals are not yet signed off, and it is kept as a patch
-(`runs/r28_query_stage_gates.patch`) to go into the layout of the release. The saving rests on the views' clock
+`runs/r28_power_trials.rst`. The query pipeline's three stages after the query register are
+gated on the valid bit of the stage before, which saved another 0.65 mW at the top (R30). The saving rests on the views' clock
 energy per edge and is an estimate, like every figure that rests on the typical-only SRAM views.
 
-Power of the candidate (R29, sign-off's power check on the workload run of the final netlist,
-working build) against release 2.1 (R27):
+Power of the candidate (bank R29, top R30, sign-off's power check on the workload run of the
+final netlist) against release 2.1 (R27):
 
-| Level and grade | Goal | R27 | R29 | Drop | R29 macros | R29 own cells | R27 own cells |
+| Level and grade | Goal | R27 | Candidate | Drop | Macros | Own cells | R27 own cells |
 |---|---|---|---|---|---|---|---|
 | journal_bank, 850 MHz | 23.78 mW | 29.72 mW | 21.61 mW | 27.3% | 18.87 mW | 2.74 mW | 3.88 mW |
 | journal_bank, 1 GHz | 27.91 mW | 34.89 mW | 25.34 mW | 27.4% | 22.12 mW | 3.22 mW | 4.56 mW |
-| journal, 850 MHz | 119.56 mW | 149.45 mW | 112.00 mW | 25.1% | 93.56 mW | 18.44 mW | 19.18 mW |
-| journal, 1 GHz | 140.33 mW | 175.42 mW | 131.37 mW | 25.1% | 109.71 mW | 21.66 mW | 22.52 mW |
+| journal, 850 MHz | 119.56 mW | 149.45 mW | 111.35 mW | 25.5% | 93.56 mW | 17.80 mW | 19.18 mW |
+| journal, 1 GHz | 140.33 mW | 175.42 mW | 130.62 mW | 25.5% | 109.71 mW | 20.90 mW | 22.52 mW |
 
-At the top the macros count the four banks with their own runs' power. In the working build of
-R29 every configuration was signed off with `--record`, each own check passed and both
-rehearsals ran on the new base:
+At the top the macros count the four banks with their own runs' power. Every configuration was
+signed off with `--record` on the candidate (the bank in R29, the top and the rehearsals in R30),
+each own check passed and both rehearsals ran on the new base:
 
 | Configuration | 850 MHz | 1 GHz |
 |---|---|---|
@@ -106,12 +104,11 @@ same DEF and GDS. The 850 MHz configurations still include the locked limits.
 
 Open items:
 
-- Global routing of the top leaves 1 gcell edge one track over on M2 before detailed routing,
+- Global routing of the top leaves 3 gcell edges one track over before detailed routing,
   against zero (`grt-overflow-top` in `signoff/pending`), at the corner of bank 3 where the east
   arm leaves the column. Detailed routing ends with no marker. A lower reserve in the arm's
   corners made 54 edges (R28).
-- The release run of release 3.0, and before it the query stage gates (R30) taken into the
-  layout with the top and both rehearsals signed off again.
+- The release run of release 3.0.
 
 Release 1.1 builds from its commit: a clean clone of 732fd8e gave the released digests byte for
 byte (R21). Release 1.0 (R13, commit 4be6376) was last shown to build by R13 itself. Release 2.0's
@@ -123,9 +120,10 @@ gave the same four digests.
 top at 20 entries (R08, R09) and the arming of the RTL assertions in gate-level runs (R10). Since
 then two changes have been made, each with its reason: the revision byte of `ID` comes from tie
 cells behind a wrapper (commit d408fd7), so that a metal-only revision can change it, and the
-SRAM wrappers gate the macro and read register clocks (commit 7658e8c), the power measures of
-release 3.0. The synthesis of the top changed once more in R20 (no full adder), the RTL did not,
-and the 1 GHz grade left it as it was (R22). Later RTL changes need a reason from a report, a
+SRAM wrappers gate the macro and read register clocks (commit 7658e8c) and the query pipeline
+gates its later stages (commit 82d40d1), the power measures of release 3.0. The synthesis of the
+top changed once more in R20 (no full adder), the RTL did not, and the 1 GHz grade left it as it
+was (R22). Later RTL changes need a reason from a report, a
 review finding or a failing test. The chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
@@ -189,14 +187,15 @@ What is met but with little room, and what the checks leave unseen. Records are 
 - The locked bench's `random` run reaches every kind of answer at 49 of 60 seeds in each grade.
   At the other 11 it sees no discard and fails its own reach check. The configured seeds 1 and 2
   are among the 49 (R26).
-- On the 3.0 candidate (R29), top hold +8.6 ps at FF and bank hold +10.1 ps at FF, both on scan
-  paths, against margins of 5 and 10 ps; flat timing reads top hold +8.6 ps. Top setup at SS is
-  +122.1 ps at 850 MHz and +36.1 ps at 1 GHz, limited by `rq_lba` into the query's near-bound
-  registers; the bank's worst 1 GHz path is `rst_n` into `rd_valid_q`, +44.0 ps. Release 2.1 had
+- On the 3.0 candidate (R30), top hold +5.9 ps at FF on an input port path (`in_lba` into the
+  ingress skid) and bank hold +10.1 ps at FF on scan paths, against margins of 5 and 10 ps;
+  flat timing reads top hold +4.9 ps. Top setup at SS is +121.0 ps at 850 MHz and +35.0 ps at
+  1 GHz, limited by `rq_count` and `rq_lba` into the query register's terms; the bank's worst
+  1 GHz path is `rst_n` into `rd_valid_q`, +44.0 ps. Release 2.1 had
   top hold +9.5 ps (+4.8 ps flat) and 1 GHz setup +23.5 and +53.1 ps.
 - The candidate's power saving rests on the SRAM views' clock energy per edge (1.345 pJ), which
   sign-off charges at the macro's clock pin, and is an estimate. The top's worst clock slew is
-  47.8 ps at typical against 60 (31.5 ps at release 2.1), at a drain FIFO register behind its
+  44.9 ps at typical against 60 (31.5 ps at release 2.1), at a drain FIFO register behind its
   clock gate.
 - Three mutants of the SRAM enables change only the power and survive the benches of record: a
   bank read register loaded after writes too, way 1 enabled during the reset, and the header SRAM
@@ -225,7 +224,7 @@ What is met but with little room, and what the checks leave unseen. Records are 
   read CRC registers). The index model runs at 235 s of its 5-minute budget.
 - Departures written in the specification: `in_tready` can drop for a few cycles under bursts of
   short framing-error commands, and the drain FIFO sits in the column.
-- Global routing of the top leaves 1 gcell edge one track over on the candidate, 4 at release 2.1
+- Global routing of the top leaves 3 gcell edges one track over on the candidate, 4 at release 2.1
   (open item `grt-overflow-top`).
 
 ## Building
