@@ -123,12 +123,15 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rst_reg
 # Hold has no meaning at the first stage of a synchronizer.
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
-# The register bridge holds its words stable while the request level crosses two synchronizer
-# stages, so core to front-end paths only need their skew bounded, to one core period.
+# The core holds its read data (rdata_hold) stable while the acknowledge level (ack_level) crosses
+# two synchronizer stages, so core to front-end paths only need their skew bounded, to one core
+# period.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks clk_reg]
 # Hold is not checked between the asynchronous clocks; the handshake sets the capture time.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
-# The acknowledge level and read data come back the same way, bounded to one core period.
+# The register bridge holds its request words (hold_write, hold_addr, hold_wdata) stable while the
+# request level crosses two synchronizer stages, so front-end to core paths only need their skew
+# bounded, to one core period.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk]
 # Hold is not checked between the asynchronous clocks; the handshake sets the capture time.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]

@@ -26,6 +26,7 @@ module commit_tracker (
   input  logic [7:0]   end_seq,
   input  logic [4:0]   end_entry,
   output logic         commit_room,
+  input  logic         read_waiting,    // a read at the commit log was refused for an append
 
   // commit log write, always granted
   output logic         log_write_valid,
@@ -103,7 +104,8 @@ module commit_tracker (
   assign commit_room = (fill <= 3'(DEPTH - 2));
   assign head_ready  = entry_valid[read_select]
                      & (entry_discard[read_select] ? ~report_due : entry_landed[read_select]);
-  assign pop         = head_ready;
+  // An append waits for one cycle behind a read that it refused, which takes the port then.
+  assign pop         = head_ready & ~read_waiting;
 
   always_ff @(posedge clk) begin
     if (end_valid) begin

@@ -12,6 +12,7 @@ module header_writer (
   input  logic [7:0]   start_seq,
   input  logic [4:0]   start_entry,
   output logic         header_room,
+  input  logic         read_waiting,    // a read at the header SRAM was refused for a write
 
   // fields of the last completed sector, held by ingress until its report
   input  logic [6:0]   sector_slot,
@@ -39,7 +40,9 @@ module header_writer (
 
   // REPORT HOLD
   // A command header takes the port in its start cycle, and a report that meets
-  // it waits here for one cycle. No command opens while a report waits.
+  // it waits here for one cycle. No command opens while a report waits, nor in the
+  // cycle in which a command header meets a read that was refused in the cycle
+  // before, so that no two command headers in a row meet a waiting read.
   logic        held_valid;
   logic [6:0]  held_slot;
   logic [31:0] held_crc;
@@ -62,7 +65,7 @@ module header_writer (
     end
   end
 
-  assign header_room = ~held_valid;
+  assign header_room = ~held_valid & ~(read_waiting & start_valid);
 
   // RECORD
   assign record_valid = ~start_valid & (held_valid | report_valid);

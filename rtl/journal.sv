@@ -146,6 +146,8 @@ module journal #(
   logic        slot_take;
   logic        header_room;
   logic        commit_room;
+  logic        header_read_waiting;   // a read at the header SRAM was refused for a write
+  logic        log_read_waiting;      // a read at the commit log was refused for an append
   logic        start_valid;
   logic [47:0] start_lba;
   logic [6:0]  start_count;
@@ -264,6 +266,7 @@ module journal #(
     .start_seq    (start_seq),
     .start_entry  (alloc_entry),
     .header_room  (header_room),
+    .read_waiting (header_read_waiting),
     .sector_slot  (sector_slot),
     .sector_lba   (sector_lba),
     .sector_tag   (sector_tag),
@@ -301,6 +304,7 @@ module journal #(
     .end_seq         (end_seq),
     .end_entry       (end_entry),
     .commit_room     (commit_room),
+    .read_waiting    (log_read_waiting),
     .log_write_valid (log_write_valid),
     .log_write_addr  (log_write_addr),
     .log_write_data  (log_write_data),
@@ -353,7 +357,8 @@ module journal #(
     .register_addr  (mem_addr),
     .register_gnt   (mem_header_gnt),
     .register_valid (mem_header_valid),
-    .read_data      (header_read_data)
+    .read_data      (header_read_data),
+    .read_waiting   (header_read_waiting)
   );
 
   top_log_port u_log_port (
@@ -371,7 +376,8 @@ module journal #(
     .register_addr  (mem_addr),
     .register_gnt   (mem_log_gnt),
     .register_valid (mem_log_valid),
-    .read_data      (log_read_data)
+    .read_data      (log_read_data),
+    .read_waiting   (log_read_waiting)
   );
 
   logic         mem_gnt;

@@ -1,4 +1,8 @@
-// Header SRAM with its port arbiter: writes, then drain, serve and register reads.
+// Header SRAM with its port arbiter: writes, then drain, serve and register reads. A read
+// refused for a write raises read_waiting for the next cycle, and the header writer opens no
+// command behind a command header that meets a waiting read. Reports come at least 16 cycles
+// apart, so at most one sector record falls into a run of refusals, and a read is refused in at
+// most four cycles in a row.
 module top_header_port (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,7 +27,8 @@ module top_header_port (
   output logic         register_gnt,
   output logic         register_valid,
 
-  output logic [127:0] read_data
+  output logic [127:0] read_data,
+  output logic         read_waiting
 );
 
   // ARBITER
@@ -34,6 +39,15 @@ module top_header_port (
   assign serve_gnt    = serve_req & ~write_valid & ~drain_req;
   assign register_gnt = register_req & ~write_valid & ~drain_req & ~serve_req;
   assign read_any     = drain_gnt | serve_gnt | register_gnt;
+
+  // READ WAIT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_waiting <= 1'b0;
+    end else begin
+      read_waiting <= (drain_req | serve_req | register_req) & write_valid;
+    end
+  end
 
   always_comb begin
     if (drain_req) begin
@@ -96,5 +110,26 @@ module top_header_port (
   assign drain_valid    = owner[2][0];
   assign serve_valid    = owner[2][1];
   assign register_valid = owner[2][2];
+
+  // CHECKS
+  // Assertions are armed once a reset has been seen and then left for a full cycle. Gate-level runs
+  // start from any state, and the reset synchronizer can then give a short low pulse ahead of the reset.
+  logic [7:0] reset_mark;
+  logic       reset_left;
+  logic [3:0] refused_run;     // a read refused for a write in each of the four cycles before
+
+  always_ff @(posedge clk) begin
+    reset_left <= rst_n;
+    if (!rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refused_run <= {refused_run[2:0], (drain_req | serve_req | register_req) & write_valid};
+  end
+
+  read_wait_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5 || reset_left !== 1'b1)
+    !((drain_req | serve_req | register_req) & write_valid & (&refused_run)));
 
 endmodule

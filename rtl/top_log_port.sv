@@ -1,4 +1,6 @@
-// Commit log SRAM with its port arbiter: appends, then drain and register reads.
+// Commit log SRAM with its port arbiter: appends, then drain and register reads. A read
+// refused for an append raises read_waiting for the next cycle, in which the commit tracker
+// appends nothing, so that the read is granted then.
 module top_log_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,12 +20,22 @@ module top_log_port (
   output logic        register_gnt,
   output logic        register_valid,
 
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  output logic        read_waiting
 );
 
   // ARBITER
   assign drain_gnt    = drain_req & ~write_valid;
   assign register_gnt = register_req & ~write_valid & ~drain_req;
+
+  // READ WAIT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_waiting <= 1'b0;
+    end else begin
+      read_waiting <= (drain_req | register_req) & write_valid;
+    end
+  end
 
   // SRAM INPUT REGISTERS
   logic        sram_ce;
@@ -81,5 +93,26 @@ module top_log_port (
 
   assign drain_valid    = owner[2][0];
   assign register_valid = owner[2][1];
+
+  // CHECKS
+  // Assertions are armed once a reset has been seen and then left for a full cycle. Gate-level runs
+  // start from any state, and the reset synchronizer can then give a short low pulse ahead of the reset.
+  logic [7:0] reset_mark;
+  logic       reset_left;
+  logic       refused_run;     // a read refused for an append in the cycle before
+
+  always_ff @(posedge clk) begin
+    reset_left <= rst_n;
+    if (!rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refused_run <= (drain_req | register_req) & write_valid;
+  end
+
+  read_wait_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark !== 8'hA5 || reset_left !== 1'b1)
+    !((drain_req | register_req) & write_valid & refused_run));
 
 endmodule
