@@ -231,12 +231,14 @@ record is written, about 6 to 9 cycles later. A command that ends with a
 framing error in its first one or two beats takes an entry without the
 16 beats that a sector needs. About three such commands within about 7
 cycles fill the queue, and ``in_tready`` then falls for a few cycles. A
-single framing error followed by good commands never lowers it. This
+single one can also lower it for a cycle, when a sector record meets its
+command header at the header SRAM, or when a command that ends in its
+first beat writes its command header while a read waits for the header
+SRAM, which then takes the SRAM before the next command opens. This
 departs from the architecture plan (section Top units and pipeline),
 which lets the ingress lower ``in_tready`` only for a full ring, a reset or
 ``CONTROL.ingress_enable``. The testbench accepts ``in_tready`` low in the
-16 cycles after a beat that closes such a command, when another one
-closed in the 16 cycles before it.
+16 cycles after a beat that closes such a command.
 
 
 Drain
@@ -257,11 +259,16 @@ when ``dr_valid`` and ``dr_ready`` are both high just before it.
 * A sector is *sent* when its beat 15 transfers. It then counts in
   ``CNT_DRAIN``, and, with ``dr_error``, in ``CNT_DRAIN_ERR`` and
   ``ERROR.drain_crc``.
-* Discarded commands never appear. Skipping one can leave ``dr_valid`` low
-  for a few cycles.
+* Discarded commands never appear. The drain passes each discarded
+  command in ring order, within 16 cycles of the later of two edges: the
+  send or pass of the command before it, and edge x+30 of its framing
+  error. ``dr_valid`` can be low meanwhile, and the slots then free like
+  any others.
 * With ``CONTROL.drain_enable`` at 0, the drain stops at the next sector
   boundary: the sector under way is completed, and no beat of a new sector
-  is offered until the bit is set again.
+  is offered until the bit is set again. Once that write has taken effect,
+  which is before ``reg_ack`` rises, the Throughput rules apply again, and
+  a first beat that fell due meanwhile is due then.
 * Throughput: once the first beat of a command is offered, ``dr_valid``
   stays high in every cycle until the command's last sector is sent,
   whatever the pattern of ``dr_ready``. The run goes on into the next
@@ -352,8 +359,11 @@ Serve data
   between beats.
 * ``rs_data_id`` is the ``rq_id`` of the serve. ``rs_data_last`` marks beat
   15 and carries ``rs_data_error``.
-* While ``dr_ready`` is held high, every served sector ends
-  (``rs_data_last``) within 850 cycles of its answer. With any pattern of
+* While ``dr_ready`` is held high and the ring holds no discarded command,
+  every served sector ends (``rs_data_last``) within 850 cycles of its
+  answer. Discarded slots are skipped, so the drain can read one bank in
+  up to 16 of every 19 cycles, and a serve from that bank then takes
+  longer. With any pattern of
   ``dr_ready`` the serve stream still gets every bank read cycle that the
   drain leaves, so serves always complete.
 * A served sector counts in ``CNT_SERVED`` with its last beat, and, with
@@ -377,7 +387,7 @@ Event at the ports                         Not seen by queries  Seen by queries 
                                            sampled at
 =========================================  ===================  ==============================
 first beat of a command transfers at a     edge a+1 or earlier  edge a+2 or later
-last beat of a command transfers at z      (uncommitted)        committed from edge z+24 on
+last beat of a command transfers at z      edge z+5 or earlier  committed from edge z+24 on
 framing error seen on the beat at x        (entry valid)        entry cleared from edge x+24 on
 a sector is sent at edge d                 edge d-1 or earlier  edge d or later (exact)
 =========================================  ===================  ==============================
@@ -386,7 +396,9 @@ The first three rows assume that the beat leaves the skid at the edge
 after it transfers (section Ingress). A beat that waits in the skid for k
 edges moves the bounds of its row k edges later. A command commits about
 6 to 9 edges after its last beat, and z+24 leaves margin for a command
-that waits for the one before it.
+that waits for the one before it. The index takes a commit at the edge at
+which its commit record is written, L_d = 19 edges before the first drain
+beat can transfer from an idle drain.
 
 The sent sector is exact because the index is updated at the edge at which
 beat 15 transfers on ``dr_*``. Queries sampled at edges d-3 to d-1 whose
@@ -443,7 +455,7 @@ Number     Name                Access        Reset       Fields
 0x04       ``IRQ_ENABLE``      RW            0x0000000F  [3:0] enable of the ``ERROR`` bit of the same number
 0x05       ``COUNTER_CLEAR``   WO, reads 0               bit i clears the counter at number 0x08+i (i = 0 to 9)
 0x06       ``ERROR_INJECT``    RW            0           [0] corrupt the stored CRC of the next sector record
-0x08       ``CNT_COMMIT``      RO            0           commands committed
+0x08       ``CNT_COMMIT``      RO            0           good commands committed; discard records are not counted
 0x09       ``CNT_DISCARD``     RO            0           commands discarded (framing or count error)
 0x0A       ``CNT_DRAIN``       RO            0           sectors drained
 0x0B       ``CNT_DRAIN_ERR``   RO            0           drained sectors with ``dr_error``
@@ -527,7 +539,8 @@ Bits     Field
 
 The sequence number is 8 bits wide and goes up by 1 for every command with
 a count in range, discarded ones included. It is 0 for the first command
-after reset.
+after reset. Command n since the core reset, counting the commands with a
+count in range from 0, takes index entry n mod ``INDEX_ENTRIES``.
 
 
 Resets
@@ -556,9 +569,10 @@ sampled low and R the first at which it is sampled high again:
   Beats and queries taken at edges up to F+2 are lost with the rest of the
   core state, and so are sectors that did not finish on ``dr_*`` or
   ``rs_data_*``.
-* Queries sampled at edge R+2 or later are answered, from an empty index
-  (miss).
-* ``in_tready`` rises at the earliest in the cycle after edge R+2, so the
+* A query sampled at edge F-3 or earlier is answered, and those sampled
+  from F-2 to R+1 are not. Queries sampled at edge R+2 or later are
+  answered, from an empty index (miss).
+* ``in_tready`` rises in the cycle after edge R+2, so the
   first beat can transfer at edge R+3 and is stored normally.
 * ``reg_ack`` is low within 2 ``clk`` cycles and 3 ``clk_reg`` cycles
   after ``rst_n`` falls, and stays low until the front end has seen the
@@ -568,11 +582,12 @@ sampled low and R the first at which it is sampled high again:
 
 Register reset timing, with G the first ``clk_reg`` edge at which
 ``rst_reg_n`` is sampled low and H the first at which it is sampled high:
-``reg_ack`` and ``reg_irq`` are low from the cycle after edge G+2 until the
-next access or interrupt. Counted from the fall of ``rst_reg_n``,
-``reg_ack`` is low by the third ``clk_reg`` edge after it, or by the
-fourth when the fall comes close to an edge. The core and its traffic are
-not affected.
+``reg_ack`` and ``reg_irq`` are low from the cycle after edge G+2.
+``reg_irq`` follows ``ERROR & IRQ_ENABLE`` again from the cycle after edge
+H+2, and ``reg_ack`` rises with the next access. Counted from the fall of
+``rst_reg_n``, ``reg_ack`` is low by the third ``clk_reg`` edge after it,
+or by the fourth when the fall comes close to an edge. The core and its
+traffic are not affected.
 
 The host lowers ``reg_req`` while ``rst_reg_n`` is low. A ``reg_req`` that
 is still high at edge H+2 or later is taken as a new access. After either
@@ -613,16 +628,23 @@ For ``rst_reg_n`` alone, and for both resets together:
 ==================================  ==============================================================
 Phase when ``rst_reg_n`` falls      Outcome
 ==================================  ==============================================================
-1                                   dropped and not acknowledged; under ``rst_reg_n`` alone the
-                                    core finishes an access it has started, so a write may or may
-                                    not have been done; with both resets it has no effect after
-                                    them
+1                                   dropped and not acknowledged, unless ``reg_ack`` is loaded high
+                                    at edge G or G+1, before the reset reaches the front end; the
+                                    access is then complete, with its read data, and ``reg_ack``
+                                    falls after edge G+2. Under ``rst_reg_n`` alone the core
+                                    finishes an access it has started, so a dropped write may or
+                                    may not have been done; with both resets it has no effect
+                                    after them
 2                                   complete; ``reg_ack`` falls once the reset reaches the front
                                     end
 3                                   complete; ``reg_ack`` falls once the reset reaches the front
                                     end
 4                                   no access
 ==================================  ==============================================================
+
+Resets that overlap without starting together act as both together,
+except that a write cut in phase 1 may or may not be in effect afterwards.
+An access is acknowledged at most once.
 
 The host repeats a dropped access. A write cut in phase 1 and repeated can
 take effect twice. That is harmless for every register except

@@ -165,16 +165,22 @@ Ring
   report would otherwise be taken for the slot's next owner, which would
   then commit before its own sector has landed (R-1). A partial sector
   keeps its slot without a report.
-* ``in_tready`` stays high while 4 or more slots are free. At most one
-  first beat can arrive in the two cycles that the flop and skid add, so
-  every accepted first beat finds a slot. The ready flop is loaded from
+* ``in_tready`` stays high while 4 or more slots are free. A slot is
+  taken when its sector's first beat leaves the ingress skid. Commands of
+  one or two beats can bring more first beats in the two cycles that the
+  flop and skid add, and such a beat waits in the skid until a slot is
+  freed. The ready flop is loaded from
   the skid fill, counting the offered beat as taken whenever ``in_tready``
   is high, so that ``in_tvalid`` stays out of its input logic.
 * The ingress also stops while the four-entry commit queue is nearly full
-  or while a sector record waits for the header SRAM. In ordinary traffic
-  neither happens, but three or so framing-error commands of one or two
-  beats within about 7 cycles fill the commit queue and lower
-  ``in_tready`` for a few cycles. This is a departure from the
+  or while a sector record waits for the header SRAM, and for a cycle
+  when a command header meets a read that waits for the header SRAM. In
+  ordinary traffic none of these happens, but three or so framing-error
+  commands of one or two beats within about 7 cycles fill the commit
+  queue and lower ``in_tready`` for a few cycles. A single one can also
+  lower it for a cycle, when a sector record meets its command header at
+  the header SRAM, or, for a command that ends in its first beat, when
+  its command header meets a waiting read. This is a departure from the
   architecture plan, which allows no such case.
 
 Ring occupancy at full rate. The worst case is a stream of 64-sector
@@ -282,8 +288,8 @@ Each sector takes 32 cycles, and the last of 24 ends after
 sector adds the one-cycle way slip, at most 24 cycles in all, and the
 first request and return add about 8, so every served sector ends within
 about 800 cycles of its answer (the interface note states 850). This is
-below the ring margin of 928 cycles, so reads never slow the
-writes. With the architecture plan's limit of 32 sectors the same pattern
+below the ring margin of 928 cycles, so without discarded commands, reads
+never slow the writes. With the architecture plan's limit of 32 sectors the same pattern
 takes 32 x 32 = 1,024 cycles, longer than the margin.
 
 
@@ -338,9 +344,20 @@ commit log                  under 1 write, under 1 read           same
 The header SRAM is single-ported. The command header goes first, then the
 sector record, then drain, serve and register reads. A sector record that
 meets a command header is held for one cycle. A record is therefore in the
-SRAM before any read of it, and a register read waits for a free cycle.
-The commit log takes the append first, then the drain read, then the
-register read. At the bank request mux the drain goes before the serve,
+SRAM before any read of it. The commit log takes the append first, then
+the drain read, then the register read.
+
+No run of writes holds a read at either SRAM. A read that a write refuses
+raises the port's ``read_waiting`` for the next cycle. At the commit log
+the commit tracker appends nothing in that cycle, so the read is granted
+then; appends come one per command, so in good traffic a held append never
+meets the next one. At the header SRAM no command opens in a cycle in
+which a command header meets a waiting read, so that no two command
+headers in a row refuse it. Sector records keep their place, since CRC
+reports come at least 16 cycles apart, so a read is refused in at most
+four cycles in a row. Each port asserts its bound (``read_wait_bound``). A
+first beat is held by this only right behind a command that ends in its
+first beat (section Ring). At the bank request mux the drain goes before the serve,
 and a bank stream is not offered again for 2 cycles after a request.
 
 The SRAM wrappers register the macro output in the cycle after a read and
@@ -438,7 +455,8 @@ interrupt level            clk to clk_reg      two-flop synchronizer ``u_irq_syn
 
 The two buses are qualified by a synchronized level and are stable for
 at least one source cycle before it can be seen. They take a datapath-only
-maximum delay of 5 ns instead of a false path, so that a long route is
+maximum delay of one core period (1,176 ps, or 1,000 ps in the 1 GHz
+grade) instead of a false path, so that a long route is
 still caught.
 
 
@@ -1127,7 +1145,9 @@ Run                                              Covers
                                                  commands; discards detected while the drain sends, so that
                                                  a discard meets the done of a last sector; a late
                                                  ``in_tlast`` followed by six one-beat discards, whose records
-                                                 must wait for the CRC report
+                                                 must wait for the CRC report; streams of one-beat framing
+                                                 errors behind and among good commands, whose command headers
+                                                 and commit records must not hold the drain's reads
 ``+test=crc``                                    ``ERROR_INJECT`` on a drained and on a served sector
 ``+test=registers``                              every register, clear against increment, RW1C against a new
                                                  error, indirect SRAM reads
@@ -1293,8 +1313,8 @@ Open points
 
 * The top's own logic is 37,881 cells at 20 entries (R20) against the planned
   17,000, which no legal ``INDEX_ENTRIES`` reaches (section Sizes).
-* Bursts of short framing-error commands can lower ``in_tready``
-  (section Ring), which the architecture plan does not allow.
+* ``in_tready`` can drop after short framing-error commands (section
+  Ring), which the architecture plan does not allow.
 * An update taken at the answer edge does not turn a serve into stall
   (section Query pipeline), where the architecture plan asks for stall on
   any change after the compare. The served data is correct.

@@ -222,8 +222,8 @@ What is met but with little room, and what the checks leave unseen. Records are 
   within 190 sectors) that are not proved. Sign-off's `rtl` check rests on random runs for 3
   compare points at the top and, since the 1 GHz synthesis, for 160 of the bank's 6,415 (the
   read CRC registers). The index model runs at 235 s of its 5-minute budget.
-- Departures written in the specification: `in_tready` can drop for a few cycles under bursts of
-  short framing-error commands, and the drain FIFO sits in the column.
+- Departures written in the specification: `in_tready` can drop for a few cycles after short
+  framing-error commands, and the drain FIFO sits in the column.
 - Global routing of the top leaves 3 gcell edges one track over on the candidate, 4 at release 2.1
   (open item `grt-overflow-top`).
 
