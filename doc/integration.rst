@@ -20,22 +20,30 @@ signed off the 850 MHz grade alone, and release 1.1 (R20) had another
 layout; their figures are in their release records. Figures marked R24
 are of the same layout, and R27 gave each of them again.
 
+Release 2.1 has a defect in the drain's timing: the header SRAM and the
+commit log grant reads only in cycles without a write, so a stream of
+one-beat framing-error commands holds the drain's reads, the serve's
+stored-CRC read and ``MEM_READ`` for as long as the stream lasts. Data,
+order and CRC stay right, but ``dr_valid`` can stay low while committed
+data waits. The release 3.0 candidate mends it.
+
 Release 3.0 is in preparation on a new layout of both levels with the
 same outline, pins, grid and constraints, and its release run has not
 been made. Each SRAM's clock is gated off in cycles without an access,
 and so are the later stages of the query pipeline, which moves the
-block's power, drop and clock arrivals. The views and figures of these
-notes stay those of release 2.1 until release 3.0 is made. The
-candidate's figures (R30), for planning only:
+block's power, drop and clock arrivals, and a read that a write refuses
+takes its SRAM within four cycles. The views and figures of these notes
+stay those of release 2.1 until release 3.0 is made. The candidate's
+figures (R31), for planning only:
 
 ==========================  ====================  ====================
-Figure, candidate (R30)     850 MHz               1 GHz
+Figure, candidate (R31)     850 MHz               1 GHz
 ==========================  ====================  ====================
-power of the block          111.4 mW (estimate)   130.6 mW (estimate)
-static drop, worst rail     1.27% (8.9 mV)        1.49% (10.5 mV)
-mean arrival at the top's   413 ps at SS          same
+power of the block          111.6 mW (estimate)   130.9 mW (estimate)
+static drop, worst rail     1.27% (8.9 mV)        1.49% (10.4 mV)
+mean arrival at the top's   445 ps at SS          same
 registers
-flat insertion, latest      472.3 ps at SS        same
+flat insertion, latest      510.4 ps at SS        same
 sink
 ==========================  ====================  ====================
 

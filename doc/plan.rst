@@ -1064,8 +1064,9 @@ registered enables (``q_valid``, ``c_valid``, ``r_valid``), so each has a gate, 
 behind the ``rq_valid`` port. Threshold-voltage swaps are left
 out, since most cells are already RVT and leakage at the power corner is 0.5 mW a bank.
 
-The routed trials (R28) and the candidate layouts (R29, and R30 with the query stage gates) gave
-21.61 and 25.34 mW a bank and 111.35 and 130.62 mW for the block. A tree whose leaves drive up to 55 ps of slew saved 0.27 mW
+The routed trials (R28) and the candidate layouts (R29, R30 with the query stage gates, and R31
+with the mended SRAM arbiters) gave 21.61 and 25.34 mW a bank and 111.62 and 130.92 mW for the
+block. A tree whose leaves drive up to 55 ps of slew saved 0.27 mW
 at the top for 6.7 ps of setup and 1,283 more cells, and sizing down by the router after repair
 swapped thresholds against the rule above and drew more, so neither was taken.
 

@@ -56,11 +56,13 @@ R28  journal       final (T3)        0 (+29.7)   0         7.7        n/a       
 R29  journal_bank  sign-off          0 (+106.0)  0         10.1       n/a       0      1,629       r29_candidate_3_0.rst
 R29  journal       sign-off          0 (+122.1)  0         8.6        1         0      7,882       r29_candidate_3_0.rst
 R30  journal       sign-off          0 (+121.0)  0         5.9        3         0      7,908       r30_candidate_query_gates.rst
+R31  journal       global route      0 (+20.4)   0         10.1       3         n/a    7,998       r31_port_arbiters.rst
+R31  journal       sign-off          0 (+113.2)  0         6.3        3         0      7,998       r31_port_arbiters.rst
 ===  ============  ================  ==========  ========  =========  ========  =====  ==========  ========================
 
 The DRC count of a sign-off row is the sign-off deck's markers in rules that stock blocks do
 not break, and that of a layout row the router's own markers. Hold is at FF. From R11 on, the
 routed stage figures time the open extractor's SPEF and agree with sign-off's within 1 ps
 (R11); earlier layout rows of the top read setup 30 to 50 ps worse than sign-off. R22, R23 and R28
-rows are at the 1 GHz grade (1.000 ns), R24's to R27's, R29's and R30's at 850 MHz, and all earlier rows at 850 MHz
-(1.176 ns). The other grade's figures of R23, R24, R27, R29 and R30 are in their records.
+rows and R31's global route are at the 1 GHz grade (1.000 ns), R24's to R27's, R29's and R30's and R31's sign-off at 850 MHz, and all earlier rows at 850 MHz
+(1.176 ns). The other grade's figures of R23, R24, R27, R29, R30 and R31 are in their records.

@@ -11,7 +11,7 @@ layout: 850 MHz, the specification's, and 1 GHz.
 
 ![Layout of the top](doc/figures/journal.png)
 
-*The routed top `journal` of the release 3.0 candidate (run R30), drawn by `scripts/layout_picture.tcl`
+*The routed top `journal` of the release 3.0 candidate (run R31), drawn by `scripts/layout_picture.tcl`
 (`make pictures`): the four bank copies in the quadrants, the column and arms of the top's own
 logic, the header SRAM and the commit log in the column, the top's 29 spare-cell groups in yellow,
 and clock routing. Signal routing and supplies are hidden. The routed bank of R29 with its 16
@@ -19,7 +19,16 @@ spare groups is in `doc/figures/journal_bank.png`.*
 
 **Status: release 2.1 (run R27, commit 25e3d92) is the current release. Main holds the release
 3.0 candidate, a new layout of both levels with the SRAM clocks and the query stages gated, which meets the power
-goals of release 3.0 at both levels in both grades. Its release run has not been made yet.**
+goals of release 3.0 at both levels in both grades, and with the mended arbiters of the header SRAM and the
+commit log (R31). Its release run has not been made yet.**
+
+Release 2.1 and every release before it have a defect that the candidate mends. The header SRAM
+and the commit log granted reads only in cycles without a write, so a stream of one-beat
+framing-error commands held the drain's reads, the serve's stored-CRC read and `MEM_READ` for as
+long as the stream lasted. Data, order and CRC stay right, but the drain's Throughput rules
+(interface note, Drain) break while such a stream lasts. On the candidate a read that a write
+refuses takes its SRAM within four cycles (specification, Bank partition), and the locked bench's
+framing run, which fails on release 2.1's RTL in both grades, passes (R31).
 
 Release 3.0 keeps the function, ports, pins, outlines, grades, limits and constraints, and cuts
 sign-off's power by at least 20% against R27 at each level and in each grade. The goals stand as
@@ -31,19 +40,19 @@ the expected gain of each measure are in the specification (Power recovery), and
 gated on the valid bit of the stage before, which saved another 0.65 mW at the top (R30). The saving rests on the views' clock
 energy per edge and is an estimate, like every figure that rests on the typical-only SRAM views.
 
-Power of the candidate (bank R29, top R30, sign-off's power check on the workload run of the
+Power of the candidate (bank R29, top R31, sign-off's power check on the workload run of the
 final netlist) against release 2.1 (R27):
 
 | Level and grade | Goal | R27 | Candidate | Drop | Macros | Own cells | R27 own cells |
 |---|---|---|---|---|---|---|---|
 | journal_bank, 850 MHz | 23.78 mW | 29.72 mW | 21.61 mW | 27.3% | 18.87 mW | 2.74 mW | 3.88 mW |
 | journal_bank, 1 GHz | 27.91 mW | 34.89 mW | 25.34 mW | 27.4% | 22.12 mW | 3.22 mW | 4.56 mW |
-| journal, 850 MHz | 119.56 mW | 149.45 mW | 111.35 mW | 25.5% | 93.56 mW | 17.80 mW | 19.18 mW |
-| journal, 1 GHz | 140.33 mW | 175.42 mW | 130.62 mW | 25.5% | 109.71 mW | 20.90 mW | 22.52 mW |
+| journal, 850 MHz | 119.56 mW | 149.45 mW | 111.62 mW | 25.3% | 93.55 mW | 18.07 mW | 19.18 mW |
+| journal, 1 GHz | 140.33 mW | 175.42 mW | 130.92 mW | 25.4% | 109.71 mW | 21.21 mW | 22.52 mW |
 
 At the top the macros count the four banks with their own runs' power. Every configuration was
-signed off with `--record` on the candidate (the bank in R29, the top and the rehearsals in R30),
-each own check passed and both rehearsals ran on the new base:
+signed off with `--record` on the candidate (all ten in R31, the bank's again with R29's
+figures), each own check passed and both rehearsals ran on the new base:
 
 | Configuration | 850 MHz | 1 GHz |
 |---|---|---|
@@ -187,16 +196,22 @@ What is met but with little room, and what the checks leave unseen. Records are 
 - The locked bench's `random` run reaches every kind of answer at 49 of 60 seeds in each grade.
   At the other 11 it sees no discard and fails its own reach check. The configured seeds 1 and 2
   are among the 49 (R26).
-- On the 3.0 candidate (R30), top hold +5.9 ps at FF on an input port path (`in_lba` into the
+- On the 3.0 candidate (R31), top hold +6.3 ps at FF on an input port path (`in_lba` into the
   ingress skid) and bank hold +10.1 ps at FF on scan paths, against margins of 5 and 10 ps;
-  flat timing reads top hold +4.9 ps. Top setup at SS is +121.0 ps at 850 MHz and +35.0 ps at
-  1 GHz, limited by `rq_count` and `rq_lba` into the query register's terms; the bank's worst
+  flat timing reads top hold +1.3 ps on the same path. Top setup at SS is +113.2 ps at 850 MHz
+  and +27.2 ps at 1 GHz, limited by `rq_lba` into the query register's terms; the bank's worst
   1 GHz path is `rst_n` into `rd_valid_q`, +44.0 ps. Release 2.1 had
   top hold +9.5 ps (+4.8 ps flat) and 1 GHz setup +23.5 and +53.1 ps.
 - The candidate's power saving rests on the SRAM views' clock energy per edge (1.345 pJ), which
   sign-off charges at the macro's clock pin, and is an estimate. The top's worst clock slew is
-  44.9 ps at typical against 60 (31.5 ps at release 2.1), at a drain FIFO register behind its
-  clock gate.
+  33.1 ps at typical against 60 (31.5 ps at release 2.1), at a drain FIFO register behind its
+  clock gate, and the latest flat clock sink is a drain FIFO register at 510.4 ps against 600
+  (550.7 ps at release 2.1).
+- The SRAM ports' read bound (at most four refused cycles in a row at the header SRAM, one at
+  the commit log) rests on the ports' assertion `read_wait_bound` in the bench's runs and on the
+  argument in the specification (Bank partition); no proof covers it. The framing run drives
+  streams of one-beat framing errors, but no directed run holds `dr_ready` low across the edge
+  at which the next command falls due behind such a stream (R31).
 - Three mutants of the SRAM enables change only the power and survive the benches of record: a
   bank read register loaded after writes too, way 1 enabled during the reset, and the header SRAM
   enabled in every cycle. The wrappers' own bench sees the first (the review table).
