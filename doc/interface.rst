@@ -186,8 +186,8 @@ holds sector bytes 32b to 32b+31.
   ``CONTROL.ingress_enable`` is 0. Otherwise it is high while at least 4
   ring slots are free, and it can be low when fewer are free. A full-rate
   stream with the drain running at full rate therefore sees no low cycle.
-  ``in_tready`` can fall in any beat of a command. The one exception is a
-  burst of short commands with framing errors (section Errors).
+  ``in_tready`` can fall in any beat of a command. The one exception is
+  the cycles after short commands with framing errors (section Errors).
 * A beat that transfers at edge a is taken from the skid at edge a+1 and
   reaches the bank write bus and the index after that edge. A beat waits
   in the skid only while the ingress is stopped, and then ``in_tready``
