@@ -200,7 +200,9 @@ Landing checks
 --------------
 
 ``make test`` through ``.ci/run`` on a clean clone of commit 10b4bd6 (the RTL, bench,
-constraints and flow of this run) with an empty HOME: 20 passed, 0 failed, in 17 min 16 s.
+constraints and flow of this run) with an empty HOME: 20 passed, 0 failed, in 17 min 16 s; and
+on a clean clone of commit 4f2e73e, after the documents and records of this run: 20 passed,
+0 failed, in 18 min 48 s.
 
 Not run
 -------
