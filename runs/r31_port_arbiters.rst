@@ -39,9 +39,10 @@ Bench runs before the layout (the simulator, working tree, ``+period_ns`` 1.176 
   log's ``read_wait_bound`` at 850 MHz and at 1 GHz; with the commit log mended alone, it trips
   the header SRAM's.
 
-Not run: the issue's three cases as directed stimulus of their own (a good command followed by n
+Not run: three directed cases of the defect as stimulus of their own (a good command followed by n
 one-beat framing errors with the offer time of its first drain beat, ``dr_ready`` at 80% among
-framing errors, and ``dr_ready`` low for 3 cycles behind A). The locked framing run's streams
+framing errors, and ``dr_ready`` low for 3 cycles after the first drain beat of the first of two
+good commands with framing errors right behind the second). The locked framing run's streams
 cover the first two kinds; the third stands on the bench's drain-run checks in its random runs.
 
 Layout
@@ -207,5 +208,5 @@ on a clean clone of commit 4f2e73e, after the documents and records of this run:
 Not run
 -------
 
-The release run, so release 2.1 stays the current release. The issue's three cases as directed
-stimulus of their own (above).
+The release run, so release 2.1 stays the current release. The three directed cases of the defect
+(above).
