@@ -276,9 +276,14 @@ when ``dr_valid`` and ``dr_ready`` are both high just before it.
   long as no discarded command lies between the two. A first beat is due
   28 cycles after the command's last beat transfers, which covers up to 9
   cycles to its commit record and 19 from the commit record to the drain
-  port. A last beat that the ingress holds in its skid moves this on by
-  the cycles it is held. When the next command is not yet due at the end
-  of a run, ``dr_valid`` can fall, and that command starts a new run.
+  port. When a command that ends with a framing error in its first one or
+  two beats closes in those 28 cycles, its command header and commit
+  record can hold the drain's reads for up to 5 cycles in all, and a first
+  beat that falls due after the run before it has ended can then come up
+  to 5 cycles late. A last beat that the ingress holds in its skid moves
+  this on by the cycles it is held. When the next command is not yet due
+  at the end of a run, ``dr_valid`` can fall, and that command starts a
+  new run.
 
 Example: the NVMe side lowers ``dr_ready`` for one cycle. Beats 0 to 2 of
 a sector transfer at edges 0 to 2, ``dr_ready`` is low before edge 3 so
@@ -397,8 +402,9 @@ after it transfers (section Ingress). A beat that waits in the skid for k
 edges moves the bounds of its row k edges later. A command commits about
 6 to 9 edges after its last beat, and z+24 leaves margin for a command
 that waits for the one before it. The index takes a commit at the edge at
-which its commit record is written, L_d = 19 edges before the first drain
-beat can transfer from an idle drain.
+which its commit record is written, L_d = 19 edges, or up to 24 in the
+case of section Drain, Throughput, before the first drain beat can
+transfer from an idle drain.
 
 The sent sector is exact because the index is updated at the edge at which
 beat 15 transfers on ``dr_*``. Queries sampled at edges d-3 to d-1 whose

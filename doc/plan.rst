@@ -199,9 +199,11 @@ cycles. The ring has 61 free slots, and the ingress may need 3 of them
 before ``in_tready`` falls, which leaves a margin of 58 slots, or 928 cycles
 during which the tail can stand still before the ingress has to wait. The
 slot count stays at 67 for any L_c + L_d up to 31 cycles, so a drain start
-a few cycles later than measured leaves the margin unchanged. The bench
-fails the workload and random runs when L_d exceeds 19 or L_c exceeds 9
-cycles.
+a few cycles later than measured leaves the margin unchanged. With L_d at
+its bound of 24 behind short framing-error commands (Other latencies) and
+L_c at 9, the hold is 1,074 cycles, or 68 slots, and the margin 57 slots,
+or 912 cycles. The bench fails the workload and random runs when L_d
+exceeds 19 or L_c exceeds 9 cycles.
 
 Index
 ~~~~~
@@ -415,7 +417,13 @@ last beat of a command to commit (L_c)               6 to 9 (at most 7
 ``rd_valid`` to the first ``rt_valid``               6 at the earliest
 query sampled to ``rs_valid`` seen                   5
 commit to the first drain beat offered (L_d)         19 (measured on 81
-                                                     commands, no spread)
+                                                     commands, no spread);
+                                                     up to 24 while the
+                                                     command headers and
+                                                     commit records of short
+                                                     framing-error commands
+                                                     hold the drain's reads
+                                                     (section Bank partition)
 ===================================================  =========================
 
 The latencies that depend on the SRAM timing model are estimates.

@@ -193,6 +193,12 @@ What is met but with little room, and what the checks leave unseen. Records are 
   specification's L_c of 9 cycles, where the design commits in 6 or 7. A gap in `dr_valid` of up
   to 3 cycles at a command boundary is therefore not seen, and the locked bench's gap check allows
   one cycle more than the interface note (R26).
+- A first drain beat from an idle drain can come up to 5 cycles after its due edge, and L_d
+  reach 24 cycles, when a command that ends with a framing error in its first one or two beats
+  closes in the 28 cycles after the last beat (interface note, Drain). The bench keeps its L_d
+  bound at 19, the figure on which the specification's ring margin of 928 cycles rests (57
+  slots, 912 cycles, at L_d 24), so a run that measured L_d on such a command would fail. The
+  configured runs measure 19 at most (R31).
 - The locked bench's `random` run reaches every kind of answer at 49 of 60 seeds in each grade.
   At the other 11 it sees no discard and fails its own reach check. The configured seeds 1 and 2
   are among the 49 (R26).
